@@ -82,9 +82,12 @@ proc rename_inserted {name net_name} {
 # group's centre in the south rows. The tap drives two half buffers and the
 # forwarded-clock gate, each half buffer four rib buffers, and each rib
 # buffer the eight registers of one channel. The cells are equal and the
-# wires mirrored, so the 64 registers see nearly one arrival.
-set rib_buffer  BUFx4_ASAP7_75t_L
-set half_buffer BUFx8_ASAP7_75t_L
+# wires mirrored, so the 64 registers see nearly one arrival. Their delay
+# is unshared latency of the output window, of which OCV takes a tenth
+# (Specification, section 6.2), so they are SLVT, and the ribs, which
+# drive the eight SDFHx4 registers of a channel, are BUFx6f.
+set rib_buffer  BUFx6f_ASAP7_75t_SL
+set half_buffer BUFx8_ASAP7_75t_SL
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 set rib_y       [expr {[[$block getCoreArea] yMin] + 2.5 * $row_height}]
 set half_y      [expr {[[$block getCoreArea] yMin] + 4.5 * $row_height}]
@@ -243,6 +246,9 @@ lappend tree_nets [$cfg_clock_net getName]
 
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
+# Clusters of at most 40 um: in run P06 one leaf of 50 um (a clock tap's
+# registers in the configuration bridge and bank 6) gave 15 clock pins
+# 62 to 67 ps of slew at SS and up to 65.9 ps at TT, over sign-off's 60.
 # The names go in as one plain string, since a Tcl list would brace the
 # escaped brackets of the channel nets.
 clock_tree_synthesis \
@@ -251,7 +257,7 @@ clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable \
     -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 50 \
+    -sink_clustering_max_diameter 40 \
     -dont_use_dummy_load \
     -repair_clock_nets
 

@@ -48,44 +48,57 @@ proc clock_arrival_at {pin corner} {
     return [expr {[dict get $found clk_core $corner] * 1e12}]
 }
 
-# Latest arrival of the data at a port from the clk_core edge, in ps
-proc data_arrival_at {port corner} {
+# Latest or earliest arrival of the data at a port from the clk_core edge,
+# over both edges, in ps
+proc data_arrival_at {port corner {kind max}} {
     set vertex [lindex [[sta::find_pin $port] vertices] 0]
-    set latest ""
+    set found ""
     foreach edge {rise fall} {
-        set paths [$vertex path_iterator $edge max]
+        set paths [$vertex path_iterator $edge $kind]
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp "^\\S+ $corner \\S+ clk_core " [$path tag]]} {
                 set time [expr {[$path arrival] * 1e12}]
-                if {$latest eq "" || $time > $latest} {
-                    set latest $time
+                if {$found eq "" || ($kind eq "max" ? $time > $found : $time < $found)} {
+                    set found $time
                 }
             }
         }
         $paths finish
     }
-    if {$latest eq ""} {
-        error "cts_repair: no data arrival at $port"
+    if {$found eq ""} {
+        error "cts_repair: no $kind data arrival at $port"
     }
-    return $latest
+    return $found
 }
 
-# Data minus forwarded clock at the pins of each group, mean over its bits
+# The window's setup end binds the group's latest bit and edge, and its
+# hold end the earliest, so the forwarded clock is placed against the
+# middle of the two: the offset of each group is that middle minus the
+# clock, at each corner.
 proc lane_offsets {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     set offsets {}
     for {set group 0} {$group < 4} {incr group} {
         set driver [[[[ord::get_db_block] findBTerm "fwd_clk\[$group\]"] getNet] getFirstOutput]
         set clock_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
         foreach corner {slow fast} {
             set clock [clock_arrival_at $clock_pin $corner]
-            set sum 0.0
+            set latest ""
+            set earliest ""
             for {set bit [expr {64 * $group}]} {$bit < 64 * ($group + 1)} {incr bit} {
-                set sum [expr {$sum + [data_arrival_at "ser_data\[$bit\]" $corner]}]
+                set late [data_arrival_at "ser_data\[$bit\]" $corner max]
+                set early [data_arrival_at "ser_data\[$bit\]" $corner min]
+                if {$latest eq "" || $late > $latest} {
+                    set latest $late
+                }
+                if {$earliest eq "" || $early < $earliest} {
+                    set earliest $early
+                }
             }
-            dict set offsets $group $corner [expr {$sum / 64 - $clock}]
+            dict set offsets $group $corner [expr {($latest + $earliest) / 2 - $clock}]
         }
     }
     return $offsets
@@ -108,10 +121,13 @@ proc add_stages {pin count name} {
     }
 }
 
-# The data is aimed 10 ps ahead of the forwarded clock, the middle of the
-# window at SS. One stage is measured, and the count, at least one, is then
-# chosen to keep the worse of the two corners nearest that aim.
-set aim -10.0
+# The window runs from 32 ps before to 13 ps after the forwarded clock
+# (Specification, section 6.2), so the middle of the data is aimed 9.5 ps
+# ahead of it. One stage is measured, and the count, at least one, is then
+# chosen to keep the worse of the two corners nearest that aim. The stages
+# are LVT, so that the matching on the routed database can slow them (RVT)
+# as well as speed them up (SLVT).
+set aim -9.5
 set before [lane_offsets]
 for {set group 0} {$group < 4} {incr group} {
     add_stages [port_buffer_input $group] 1 forward_match_$group
@@ -141,7 +157,7 @@ detailed_placement
 check_placement -verbose
 set final [lane_offsets]
 for {set group 0} {$group < 4} {incr group} {
-    puts [format "cts_repair: lane group %d, mean data %.1f ps (SS) and %.1f ps (FF) from its forwarded clock" \
+    puts [format "cts_repair: lane group %d, middle of the data %.1f ps (SS) and %.1f ps (FF) from its forwarded clock" \
               $group [dict get $final $group slow] [dict get $final $group fast]]
 }
 

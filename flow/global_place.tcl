@@ -105,6 +105,29 @@ proc driver_of {net} {
     return [$driver getInst]
 }
 
+# The cells below the lane tap are the whole unshared latency of the
+# output window (Specification, section 6.2), and OCV takes a tenth of
+# the data and clock latencies from it. They are therefore the fastest of
+# the kit: SDFHx4 registers (44 ps clock to QN at SS in SLVT, with rise and
+# fall within 2 ps, against 64 ps for SDFHx1 in LVT), SLVT inverters and
+# BUFx6f port buffers (18 to 19 ps into the pin load, against 33 to 36 ps
+# for BUFx4 in LVT), the forwarded clock's gate and port buffer alike.
+array set lane_master {
+    register    SDFHx4_ASAP7_75t_SL
+    inverter    INVx1_ASAP7_75t_SL
+    port_buffer BUFx6f_ASAP7_75t_SL
+    gate        ICGx1_ASAP7_75t_SL
+}
+proc set_lane_master {inst kind} {
+    set master [[ord::get_db] findMaster $::lane_master($kind)]
+    if {$master eq "NULL"} {
+        error "global_place: no cell $::lane_master($kind) for the lane $kind"
+    }
+    if {![$inst swapMaster $master]} {
+        error "global_place: [$inst getName] cannot take $::lane_master($kind)"
+    }
+}
+
 set worst_shift 0
 set fixed 0
 set lane_port_cells {}
@@ -122,6 +145,18 @@ for {set bit 0} {$bit < 256} {incr bit} {
         set stage [driver_of [[lindex [$stage getITerms] 0] getNet]]
     }
     lappend chain $stage 1
+    foreach {inst index} $chain {
+        set master [[$inst getMaster] getName]
+        if {$index == 1} {
+            set_lane_master $inst register
+        } elseif {$inst eq $buffer} {
+            set_lane_master $inst port_buffer
+        } elseif {[string match INV* $master]} {
+            set_lane_master $inst inverter
+        } else {
+            error "global_place: $master between the register and the port buffer of $port"
+        }
+    }
     set offset 0
     foreach {inst index} $chain {
         set shift [fix_in_row $inst [expr {$index == 0 ? $x + $offset : $x}] $index]
@@ -146,6 +181,8 @@ for {set group 0} {$group < 4} {incr group} {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "global_place: $port is not driven through a clock gate"
     }
+    set_lane_master $buffer port_buffer
+    set_lane_master $gate gate
     fix_in_row $buffer $x 0
     fix_in_row $gate $x 1
     incr fixed 2

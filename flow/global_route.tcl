@@ -42,10 +42,13 @@ set_false_path -to [get_ports {ser_data[*]}]
 # The lane registers' output nets keep their fixed inverters alone.
 set lane_clock_nets [concat [lane_clock_nets] [get_nets -of_objects [get_pins u_lane_out_*.ser_data*/QN]]]
 set_dont_touch $lane_clock_nets
-repair_design -slew_margin 20 -cap_margin 10
+# Margins from run P06, whose sign-off still found slew up to 334 ps
+# (limit 320) on nets that this repair had passed at a 20% margin, and
+# scan input hold 4.3 ps short at FF after a 5 ps margin here.
+repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 1000 -sequence vt_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 unset_dont_touch $lane_clock_nets
 detailed_placement
 check_placement -verbose

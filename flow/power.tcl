@@ -31,7 +31,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails carry the same current side by side, so one V1 cut
+# every 0.54 um joins them well enough (the rails drop far under their
+# 7 mV share, Specification section 7.2). pdngen's own array puts a cut
+# every 36 nm, 3.65 million in all, and the detailed router holds their
+# shapes for each worker's region, which set its peak memory (run record
+# P06, section 3); at 0.54 um there are about 244,000.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Wider cut pitches than pdngen's own: its V6 arrays break the deck's 45 nm
