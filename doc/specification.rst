@@ -535,13 +535,13 @@ that is not the specification's own.
      - within 35 ps
      - sign-off allows 5% of 888.9 ps, 44.4 ps
    * - Lane group, common point to the pins, cells included
-     - as short as the two-level subtree allows (about 155 ps)
+     - as short as the two-level subtree allows (about 115 ps at SS)
      - output window (section 6.2)
    * - Lane group, spread over its 64 registers and gate
      - at most 10 ps
      - output window (section 6.2)
    * - Lane tap output after the trunk split
-     - at most 273 ps
+     - at most 240 ps
      - forwarded clocks (section 6.3)
    * - Mismatch between the four forwarded clocks, before OCV
      - at most 23 ps
@@ -575,18 +575,23 @@ their insertion delay. The memories' clock pins are taken off the tree
 while CTS runs, and each memory is then hung on the clock tap of its
 quarter through a ``BUFx8`` (SLVT) beside its clock pins.
 
-Each lane group's 64 output registers are placed in the second row of the
-core, each directly above its own ``ser_data`` pin, with its output
-inverter and its port buffer below it in the bottom row. These cells, the
+Each lane group's 64 output registers (``SDFHx4``, SLVT) are placed in the
+second and third rows of the core, even and odd pins in turn, since the
+register is wider than the pins' pitch of 1.488 um, each directly above
+its own ``ser_data`` pin, with
+its output inverter (``INVx1``, SLVT) and its port buffer (``BUFx6f``,
+SLVT) below it in the bottom row. These cells, the
 forwarded-clock gate and its port buffer are fixed before global
 placement, so that all 256 data paths are drawn alike. A register whose
 scan output leaves for a flip-flop more than 2 um away drives it through a
 buffer beside it, which loads the register like a neighbour's scan input.
 The lane tap at the group's centre is the point where data and forwarded
-clock part. It drives the forwarded-clock gate and two half buffers
-(``BUFx8``, LVT), each half buffer drives the rib buffers (``BUFx4``, LVT)
-of four channels, and each rib buffer clocks the eight registers of its
-channel from the channel's centre.
+clock part. It drives the forwarded-clock gate (``ICGx1``, SLVT) and two
+half buffers (``BUFx8``, SLVT), each half buffer drives the rib buffers
+(``BUFx6f``, SLVT) of four channels, and each rib buffer clocks the eight
+registers of its channel from the channel's centre. Every cell below the
+lane tap is SLVT and of the fastest kind that fits, since OCV takes a
+tenth of these latencies from the output window (section 6.2).
 
 CTS balances each net that it builds on its own. A last step therefore
 measures the mean arrival of every group of registers at SS, that is the
@@ -658,52 +663,53 @@ clock's rising edge at the pins, at SS and FF. With 27 ps of setup and
 each path below the point where the data and clock paths part. OCV of 5%
 then takes 0.1 L from each end, so the window is 45 - 0.2 L. L runs from
 the common point through the register or the gate, the matching delay and
-the port buffer to the pin. L = 120 ps would leave a window from -20 to
-+1 ps, 21 ps wide, and the subtree that is built gives about 155 ps and a
-window of about 14 ps (see below).
+the port buffer to the pin. L = 120 ps leaves a window of 21 ps, from -20
+to +1 ps, for the spread of the bits and the error of the matching.
 
-The cell delays at SS from the kit's Liberty, with 20 ps input slew, 5 fF
-at the pin and no wire, are listed below as rise and fall.
+The cell delays at SS from the kit's Liberty tables, rise and fall at the
+cell's output, with the input slew and load listed, are below (ps).
 
-==========================================  ==============  ==============
-Stage                                       LVT (ps)        RVT (ps)
-==========================================  ==============  ==============
-``SDFHx1`` clock to QN                      50.1 / 48.8     66.8 / 67.6
-``BUFx4`` into 5 fF                         34.2 / 38.5     45.3 / 52.0
-Data path, register clock pin to pin        84.2 / 87.3     112.1 / 119.6
-``ICGx1`` clock to GCLK, rising             16.4            22.0
-``BUFx4`` into 5 fF, rising                 31.5            40.8
-==========================================  ==============  ==============
+==========================================  ============  ============  ============
+Stage                                       SLVT          LVT           RVT
+==========================================  ============  ============  ============
+``SDFHx4`` clock to QN, 20 ps, 1.5 fF       43.2 / 41.5   52.5 / 52.9   69.5 / 73.1
+``SDFHx1`` clock to QN, 20 ps, 1.5 fF       51.5 / 49.1   63.5 / 62.7   84.5 / 86.2
+``INVx1``, 20 ps, 1.2 fF                    12.4 / 10.0   14.9 / 12.4   18.4 / 15.9
+``BUFx6f`` into 5 fF, 15 ps                 17.7 / 19.0   21.3 / 22.9   27.1 / 29.5
+``BUFx4`` into 5 fF, 15 ps                  27.5 / 29.9   32.6 / 36.2   41.5 / 47.2
+``BUFx2`` into 0.6 fF, 10 ps                15.2 / 16.7   18.1 / 20.3   23.2 / 26.6
+==========================================  ============  ============  ============
 
-
-The data path alone takes 119.6 ps in RVT, so the 64 output registers of
-each group and the 260 port buffers are LVT. The data is placed 10 ps
-before the clock at SS, near the middle of the window. The clock path from
-the gate's clock pin then takes 87.3 + 10 = 97.3 ps, of which the matching
-delay is 97.3 - 16.4 - 31.5 = 49.4 ps with an LVT gate (43.8 ps with the
-RVT one).
-
-The matching delay is set by the flow after the post-tree repair, from
-the measured arrivals of each group's data and forwarded clock at SS and
-FF, as a chain of ``BUFx2`` stages ahead of the forwarded clock's port
-buffer, chosen to keep the worse corner nearest the aim of 10 ps.
+The data path from the register's clock pin to the pin is therefore
+71.6 ps for a rising and 72.2 ps for a falling bit with an ``SDFHx4``,
+an ``INVx1`` and a ``BUFx6f``, all SLVT. With an LVT ``SDFHx1``, an RVT
+inverter and an LVT ``BUFx4``, as in run P06, it was 113.7 and 115.6 ps.
+Both the latency and the difference between the two edges narrow the
+window, since setup binds the later edge and hold the earlier one. Every
+cell below the lane tap is therefore SLVT and of the fastest kind that
+fits (section 5.2).
 
 The subtree below the common point has two buffer levels: two half
 buffers (``BUFx8``) at the quarter points of the group and eight rib
-buffers (``BUFx4``) at the channel centres, each on a short mirrored net
+buffers (``BUFx6f``) at the channel centres, each on a short mirrored net
 (section 5.2). Its delay is therefore made of cells rather than wire, and
-every register sees nearly the same arrival, at the cost of about 70 ps at
-SS from the lane tap to the registers' clock pins (42 ps at FF). L on the
-data side is then about 155 ps, more than the 120 ps that a single spine
-would have given, and the window left by OCV narrows to about 14 ps at SS.
-A spine of 100 um with 64 loads was tried first (run P05): its wire and
-load spread the registers over 22 to 30 ps and the data bits over 45 ps,
-which no matching delay can bring into the window, while the two-level
-subtree keeps the registers within about 1 ps (run P06, clock tree stage).
-The matching delay is set first on placement estimates, and then again on
-the routed and extracted database, one corner a session, by Vt swaps of
-the forwarded-clock branch (section 5.2), so that both corners sit in the
-narrower window.
+every register sees nearly the same arrival, at about 50 ps at SS from
+the lane tap to the registers' clock pins. L on the data side is then
+about 120 to 130 ps at SS, where run P06 had 161 ps (early) to 192 ps
+(late). A spine of 100 um with 64 loads was tried first (run P05): its
+wire and load spread the registers over 22 to 30 ps and the data bits
+over 45 ps, which no matching delay can bring into the window, while the
+two-level subtree keeps the registers within about 1 ps (run P06, clock
+tree stage).
+
+The matching delay is a chain of ``BUFx2`` stages (LVT) ahead of the
+forwarded clock's port buffer. After the post-tree repair the flow takes
+the middle of each group's earliest and latest data arrival at the pins,
+at SS and FF, and chooses the number of stages that keeps the worse
+corner nearest to 9.5 ps before the clock, the middle of the window. On
+the routed and extracted database, one corner a session, the stages are
+then taken to RVT or SLVT (section 5.2) so that both corners sit in the
+window with the largest margin.
 
 6.3 Forwarded clocks
 --------------------
@@ -713,9 +719,10 @@ FF with OCV. They have a common path from the ``clk_core`` pin to the
 trunk split, and U ps of latency each below it. OCV takes 0.05 U from each
 of two clocks, so the spread is the mismatch plus 0.1 U. With U = 370 ps,
 OCV takes 37 ps and 23 ps remain for the mismatch of the trunk branches,
-the lane drivers, the gates and the matching delays. Below the lane driver
-each forwarded clock takes about 97.3 ps, so the lane drivers' outputs must
-be at most 370 - 97.3 = 273 ps after the split at SS.
+the lane drivers, the gates and the matching delays. Below the lane tap
+each forwarded clock takes about 130 ps at SS (gate, matching delay and
+port buffer, as long as the data path of section 6.2), so the lane taps'
+outputs must be at most 370 - 130 = 240 ps after the split at SS.
 
 7 Power grid
 ============

@@ -132,6 +132,62 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "eco: $hold_swaps launching flip-flops taken one Vt slower for scan input hold"
 
+# Slew: the driver of each net with a pin over 310 ps, 3% under the
+# Liberty limit of 320 ps, is taken one Vt faster (RVT to LVT to SLVT),
+# which keeps its footprint and wires, where its output keeps 10 ps of
+# hold slack. Run P06's sign-off found 12 pins up to 334 ps on a net that
+# the repair on global routes had passed.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]
+            || [string match "---*" $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
+            error "eco: unparsed slew report line: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+set_max_transition 310 [current_design]
+set faster {R L L SL}
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+                            -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set swapped 0
+    foreach inst [dict keys $drivers] {
+        set cell [get_cells $inst]
+        set master [get_property $cell ref_name]
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+            continue
+        }
+        set hold [get_property [lindex [get_pins -of_objects $cell -filter "direction==output"] 0] slack_min]
+        if {![string is double -strict $hold] || $hold < 10} {
+            continue
+        }
+        replace_cell $inst $stem[dict get $faster $flavour]
+        incr swapped
+    }
+    incr slew_swaps $swapped
+    if {!$swapped} {
+        break
+    }
+}
+set slew_left [llength [slew_violators]]
+puts "eco: $slew_swaps drivers taken one Vt faster for slew, $slew_left pins over 310 ps left"
+
 # New and resized cells need an incremental detailed route, which reroutes
 # the whole block at about 40 GB (run record P06). They are made only when
 # ECO_NEW_CELLS is 1, and the round is then routed by eco_route.tcl.

@@ -27,9 +27,11 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Lane output rows
 # ===========================================================================
 
-# Each serializer bit's register is fixed one row above its pin, with its
-# output inverter and port buffer below it in the bottom row, so that the
-# 256 data paths of the lane groups are drawn alike. Each forwarded clock's
+# Each serializer bit's register is fixed above its pin, with its output
+# inverter and port buffer below it in the bottom row, so that the 256
+# data paths of the lane groups are drawn alike. An SDFHx4 (1.674 um) is
+# wider than the pins' pitch (1.488 um), so the registers of even and odd
+# pins take the second and the third row in turn. Each forwarded clock's
 # gate and port buffer sit the same way at its group's centre.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -43,13 +45,13 @@ foreach row [$block getRows] {
     }
 }
 set lane_rows [lmap y [lsort -integer [dict keys $lane_rows]] {dict get $lane_rows $y}]
-if {[llength $lane_rows] < 2} {
-    error "global_place: no full-width rows at the south edge"
+if {[llength $lane_rows] < 3} {
+    error "global_place: no three full-width rows at the south edge"
 }
 
-# Occupied stretches of each of the two bottom rows, taps first
+# Occupied stretches of each of the three bottom rows, taps first
 set occupied {}
-foreach index {0 1} {
+foreach index {0 1 2} {
     set box [[lindex $lane_rows $index] getBBox]
     set spans {}
     foreach inst [$block getInsts] {
@@ -128,12 +130,25 @@ proc set_lane_master {inst kind} {
     }
 }
 
+# Rank of each serializer pin from the west
+set pin_rank {}
+set centres {}
+for {set bit 0} {$bit < 256} {incr bit} {
+    lappend centres [list $bit [pin_centre_x "ser_data\[$bit\]"]]
+}
+set rank 0
+foreach entry [lsort -integer -index 1 $centres] {
+    dict set pin_rank [lindex $entry 0] $rank
+    incr rank
+}
+
 set worst_shift 0
 set fixed 0
 set lane_port_cells {}
 for {set bit 0} {$bit < 256} {incr bit} {
     set port   "ser_data\[$bit\]"
     set x      [pin_centre_x $port]
+    set register_row [expr {1 + [dict get $pin_rank $bit] % 2}]
     set buffer [driver_of [[$block findBTerm $port] getNet]]
     set stage  [driver_of [[$buffer findITerm A] getNet]]
     set chain  [list $buffer 0]
@@ -144,10 +159,10 @@ for {set bit 0} {$bit < 256} {incr bit} {
         lappend chain $stage 0
         set stage [driver_of [[lindex [$stage getITerms] 0] getNet]]
     }
-    lappend chain $stage 1
+    lappend chain $stage $register_row
     foreach {inst index} $chain {
         set master [[$inst getMaster] getName]
-        if {$index == 1} {
+        if {$index > 0} {
             set_lane_master $inst register
         } elseif {$inst eq $buffer} {
             set_lane_master $inst port_buffer

@@ -38,6 +38,99 @@ foreach line [split $routing_log "\n"] {
 # routing and stay out of this two-corner repair.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Clock balance on the global routes. The balance stages of the tree stage
+# are set on placement estimates. On
+# the global routes of run P07 some groups that they delay came out later
+# than the groups without stages, and the latest registers reached
+# 354.5 ps at SS, over the specification's 350 ps. Each group whose latest
+# register lies over 338 ps at SS gives up balance stages, one BUFx2 of
+# about 20 ps at a time, until it is under that aim; the detailed routes of
+# run P06 added about 8 ps to the global routes' figure.
+set trim_aim 338.0
+proc trim_groups {} {
+    set groups {}
+    foreach clock {clk_core clk_cfg} {
+        lassign [register_latencies $clock] latencies mean
+        dict for {pin corners} $latencies {
+            if {[regexp {^(g_channel\\?\[\d+\\?\]\.u_channel)\.} $pin -> channel]} {
+                set key "$channel.u_clock_gate.u_cell/CLK"
+            } elseif {[regexp {^u_lane_out_(\d)\.} $pin -> group]} {
+                set key lane_tap_$group/A
+            } else {
+                set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+                set key "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+                set key [regsub {/(Y|GCLK)$} $key {/A}]
+            }
+            dict lappend groups $key [dict get $corners slow]
+        }
+    }
+    set latest {}
+    dict for {key times} $groups {
+        dict set latest $key [tcl::mathfunc::max {*}$times]
+    }
+    return $latest
+}
+
+# The balance stages ahead of a pin, nearest the pin first
+proc balance_stages {pin} {
+    set stages {}
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![string match clock_balance_* [$cell getName]]} {
+            break
+        }
+        if {[$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+            break
+        }
+        lappend stages $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return $stages
+}
+
+# A stage is taken out by joining its output's loads to its input net.
+proc remove_stage {cell} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $cell} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+set latest [trim_groups]
+set removed 0
+foreach pin [dict keys $latest] {
+    set stages [balance_stages $pin]
+    set excess [expr {[dict get $latest $pin] - $trim_aim}]
+    set count [expr {min([llength $stages], max(0, int(ceil($excess / 20.0))))}]
+    if {$count > 0} {
+        puts [format "global_route: registers below %s up to %.1f ps, %d of %d balance stages taken out" \
+                  $pin [dict get $latest $pin] $count [llength $stages]]
+        foreach cell [lrange $stages 0 [expr {$count - 1}]] {
+            remove_stage $cell
+            incr removed
+        }
+    }
+}
+puts [format "global_route: %d balance stages taken out for registers over %.1f ps at SS" $removed $trim_aim]
+
+estimate_parasitics -global_routing
 set_false_path -to [get_ports {ser_data[*]}]
 # The lane registers' output nets keep their fixed inverters alone.
 set lane_clock_nets [concat [lane_clock_nets] [get_nets -of_objects [get_pins u_lane_out_*.ser_data*/QN]]]
