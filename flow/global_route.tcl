@@ -130,6 +130,9 @@ foreach pin [dict keys $latest] {
 }
 puts [format "global_route: %d balance stages taken out for registers over %.1f ps at SS" $removed $trim_aim]
 
+# The changed clock nets are routed before the repair estimates them.
+global_route -end_incremental
+global_route -start_incremental
 estimate_parasitics -global_routing
 set_false_path -to [get_ports {ser_data[*]}]
 # The lane registers' output nets keep their fixed inverters alone.
