@@ -95,26 +95,9 @@ proc balance_stages {pin} {
     return $stages
 }
 
-# A stage is taken out by joining its output's loads to its input net.
-proc remove_stage {cell} {
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $cell} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-}
-
 set latest [trim_groups]
 set removed 0
+set trimmed {}
 foreach pin [dict keys $latest] {
     set stages [balance_stages $pin]
     set excess [expr {[dict get $latest $pin] - $trim_aim}]
@@ -123,16 +106,23 @@ foreach pin [dict keys $latest] {
         puts [format "global_route: registers below %s up to %.1f ps, %d of %d balance stages taken out" \
                   $pin [dict get $latest $pin] $count [llength $stages]]
         foreach cell [lrange $stages 0 [expr {$count - 1}]] {
-            remove_stage $cell
+            lappend trimmed [$cell getName]
             incr removed
         }
     }
 }
 puts [format "global_route: %d balance stages taken out for registers over %.1f ps at SS" $removed $trim_aim]
 
-# The changed clock nets are routed before the repair estimates them.
-global_route -end_incremental
-global_route -start_incremental
+# The resizer takes the stages out, so that the parasitics of the joined
+# nets are estimated again (odb edits leave them inconsistent, EST-0104).
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+}
+foreach name $trimmed {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "global_route: balance stage $name was not taken out"
+    }
+}
 estimate_parasitics -global_routing
 set_false_path -to [get_ports {ser_data[*]}]
 # The lane registers' output nets keep their fixed inverters alone.
