@@ -228,8 +228,9 @@ covers it. Test names are those of the testbench runs.
        port buffer below, a lane tap at the group centre driving two half
        buffers and eight rib buffers of eight registers, wide nets on M5 to
        M7 (specification, section 5.2). Registers within 0.8 to 2.8 ps
-       and data bits within 6.5 ps at SS in run P06.
-     - clock report and skew report, run P06 (closed)
+       and data bits within 6.5 ps at SS in run P06; data bits within
+       3.5 ps at SS and 3.8 ps at FF in run P07.
+     - clock report and skew report, runs P06 and P07 (closed)
    * - C2
      - The forwarded-clock matching delay was set on placement estimates,
        so routed data led its clock by 15.5 to 78.5 ps at SS (P05), and
@@ -238,10 +239,14 @@ covers it. Test names are those of the testbench runs.
      - high
      - Matching is set again on the routed, extracted database, one corner
        a session, as a step of the ECO stage, and the gate and port buffer
-       are fixed at the pin. In run P06 the skew report passes and the
-       transitions are 24.2 ps, but hold at SS misses by 22.0 ps with OCV,
-       since the unshared paths are too long (still open).
-     - skew report, sign-off slack, run P06
+       are fixed at the pin. In run P06 hold at SS missed by 22.0 ps with
+       OCV, since the unshared paths were too long. Run P07 takes every
+       cell below the lane tap to SLVT and its fastest fitting kind
+       (``SDFHx4`` registers, ``BUFx6f`` port buffers and ribs) and aims
+       the matching at the middle of the earliest and latest data: the
+       window is met with 3.2 to 4.3 ps to spare at SS and 4.3 to 18.2 ps
+       at FF, and sign-off's output checks pass at SS, TT and FF.
+     - skew report, sign-off slack, run P07 (closed)
    * - C3
      - clk_core insertion at SS 318 to 370 ps on the flip-flops and 397 to
        453.5 ps on the memories (limit 350), since the memories hung below
@@ -251,17 +256,22 @@ covers it. Test names are those of the testbench runs.
        clock taps and balanced to just under the registers' mean, trunk
        and lane nets on M5 to M7 (specification, section 5.2). Run P06:
        flip-flops 274.7 to 342.7 ps, memories 271.8 to 287.7 ps, skew
-       68.0 ps at SS.
-     - clock report, run P06 (closed)
+       68.0 ps at SS. Run P07, with balance stages trimmed on the global
+       routes: flip-flops 263.2 to 329.4 ps, memories 272.6 to 283.3 ps,
+       skew 66.2 ps at SS.
+     - clock report, runs P06 and P07 (closed)
    * - C4
      - Scan input hold -8.8 to -11.3 ps at SS and FF, left because the
        ECO's hold buffers could not be routed (DRT-1231).
      - medium
      - Shift-mode hold repaired after the tree with a 15 ps margin, hold
        repaired again on the global routes, and launching flip-flops taken
-       one Vt slower in the ECO. Run P06: -4.3 ps at FF on 5 endpoints
-       (still open).
-     - sign-off slack, run P06
+       one Vt slower in the ECO. Run P06: -4.3 ps at FF on 5 endpoints.
+       Run P07, with a 10 ps hold margin on the global routes: -9.2 ps at
+       FF on 2 endpoints in mode func and -11.5 ps on 4 in mode shift,
+       all behind ``scan_in[9]`` through four RVT hold buffers that the
+       legalization after the repair moved (still open).
+     - sign-off slack, run P07
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on
        placement estimates, and no port buffer on the 16 ``scan_out``
@@ -269,17 +279,17 @@ covers it. Test names are those of the testbench runs.
      - medium
      - Design rules repaired again on the global routes with a 20% slew
        margin, and a port buffer on every ``scan_out``. Run P06: 12 pins
-       up to 334 ps at SS (still open).
-     - sign-off electrical, run P06
+       up to 334 ps at SS. Run P07, with a 35% margin: none over.
+     - sign-off electrical, run P07 (closed)
    * - C6
      - Five M4.W.3 markers, since the spines' non-default rule doubled the
        width on M4 too (P05).
      - medium
      - Run P06 doubled width and spacing on M5 to M7 only, which broke the
        even-width rules of M5 to M7 and M5's no-bend rule (85 markers).
-       The rule now keeps each layer's width and doubles only the spacing,
-       not routed yet (still open).
-     - sign-off drc and routing, run P06
+       The rule now keeps each layer's width and doubles only the spacing;
+       run P07 routed it with no marker of the deck or the router.
+     - sign-off drc and routing, run P07 (closed)
    * - C7
      - From random starts the testbench saw ``axi_bvalid`` or
        ``axi_rvalid`` high at clock 2 of a configuration reset, on both
@@ -297,10 +307,11 @@ covers it. Test names are those of the testbench runs.
      - medium
      - Measured: the router holds the DRC shapes of a quarter of the die,
        mostly the 3.65 million V1 cuts of the rails. The route stage checks
-       for 48 GB of memory and swap first, and a cut pitch of 0.54 um on
-       the rails (41% less growth in a trial) waits for a routed run with
-       its IR drop (still open, 44.3 GB in run P06).
-     - run P06
+       for memory and swap first. With one V1 cut every 0.54 um on the
+       rails, run P07 routed at a peak of 31.8 GB (44.3 GB in run P06)
+       with 1.47% of IR drop, and the check asks for 40 GB, which a
+       48 GB machine gives without swap.
+     - run P07 (closed)
    * - C9
      - The committed pictures showed every cell in one colour and no clock
        tree.

@@ -18,10 +18,11 @@ that each carry a forwarded clock. Its ports and behaviour are specified
 in Cowfish-TGEN interface. The block is placed flat with its memories
 inside it, and the chip sees it only through the views of section 12.
 
-Figures in these notes come from run P05, the last complete build of the
-block, and each one names that run. Run P05 is not signed off, so its
-figures describe the current database and not a released one. They are
-regenerated from the release run before hand-off.
+The generated pin map, memory placement and output-timing tables come
+from run P07, the last complete build of the block; the other figures in
+these notes come from run P05, and each one names its run. Neither run is
+signed off, so the figures describe a working database and not a released
+one. They are regenerated from the release run before hand-off.
 
 2 Pins and memories
 ===================
@@ -295,14 +296,16 @@ The flip-flops on the ``clk_cfg`` tree are walked as one run, so a chain
 changes clock tree at most once. The memories are not in the chains.
 
 The scan flip-flops (``SDFH``) have an inverted output only, so a chain
-inverts its data once for each flip-flop. The chains of run P05, as
+inverts its data once for each flip-flop. The chains of run P07, as
 traced from the final netlist by ``make scan-shift``, are listed below.
+The stitching follows placement, so the lengths can move between runs
+(run P05 had chain 2 at 1,190 flip-flops and chain 13 at 1,189).
 
 ==========================================  ==========  ==============
 Chains                                      Flip-flops  Data at output
 ==========================================  ==========  ==============
-0, 1, 3, 4, 5, 9, 10, 11, 12, 13, 14, 15    1,189       inverted
-2, 6, 7, 8                                  1,190       not inverted
+0, 1, 2, 3, 4, 5, 9, 10, 11, 12, 14, 15     1,189       inverted
+6, 7, 8, 13                                 1,190       not inverted
 ==========================================  ==========  ==============
 
 The modes are set by two ports as below.

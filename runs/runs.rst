@@ -16,8 +16,10 @@ figures are in the records, and the DRC column counts the router's
 violations. Run P04 used the clock-tree scripts of commit 0ba1b86 before
 their instance names were made distinct, on the placed database of
 4682b69, so it names no commit. For P05, slack is from the extracted final
-reports of each corner, and the sign-off result is in its record. For P06,
-WNS and hold are sign-off's and take in the ``ser_data`` ports. Runs P01a and P01b were made before the first commit, at
+reports of each corner, and the sign-off result is in its record. For P06 and
+P07, WNS and hold are sign-off's and take in the ``ser_data`` ports, and
+Area is the standard-cell area that sign-off's placement check reads on
+the final layout. Runs P01a and P01b were made before the first commit, at
 ``PENDING_EDGES`` = 6, so they name no commit.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
@@ -32,4 +34,5 @@ P03   6640d04  global route  -324.7  -116,700  -91.2  0         n/a  n/a       P
 P04   none     route pass 1  -118.9  -4,592    -25.3  0         48k  n/a       P04_trunk_tree.rst
 P05   951c646  sign-off      +0.5    0         -11.3  0         0    15,773    P05_signoff.rst
 P06   a2791fa  sign-off      +3.3    0         -22.0  0         332  17,976    P06_closure.rst
+P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P07_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
