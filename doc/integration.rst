@@ -18,9 +18,11 @@ that each carry a forwarded clock. Its ports and behaviour are specified
 in Cowfish-TGEN interface. The block is placed flat with its memories
 inside it, and the chip sees it only through the views of section 12.
 
-The generated pin map, memory placement and output-timing tables come
-from run P07, the last complete build of the block; the other figures in
-these notes come from run P05, and each one names its run. Neither run is
+The generated pin map, memory placement and output-timing tables, the
+scan chains, the insertion delays, the power and the IR drop come from
+run P07, the last
+complete build of the block; the other figures in these notes come from
+run P05, and each one names its run. Neither run is
 signed off, so the figures describe a working database and not a released
 one. They are regenerated from the release run before hand-off.
 
@@ -99,16 +101,16 @@ to the block's pins. No functional clock may be asynchronous to another.
 
 The chip balances its own registers on the block's port paths against the
 insertion delay inside the block. The latencies from each clock pin to the
-block's registers in run P05 are listed below (ps, nominal delays, with the
-pins driven by ``BUFx4_ASAP7_75t_L``).
+block's registers in run P07, from its clock report, are listed below (ps,
+nominal delays, with the pins driven by ``BUFx4_ASAP7_75t_L``).
 
 =====================  =====  ======  =======  ======  ======  =======  ======
 Sinks                  Count  SS min  SS mean  SS max  FF min  FF mean  FF max
 =====================  =====  ======  =======  ======  ======  =======  ======
-clk_core flops, late   18830  318.4   342.4    370.1   203.3   230.4    256.5
-clk_core flops, early  18830  298.0   319.5    348.4   193.3   217.0    239.3
-clk_core memories      12     397.1   421.6    453.5   249.2   269.8    295.6
-clk_cfg flops, late    198    370.7   384.3    404.9   210.4   218.0    229.0
+clk_core flops, late   18830  263.2   294.8    329.4   177.5   196.3    225.0
+clk_core flops, early  18830  242.7   272.5    308.9   166.4   183.3    212.8
+clk_core memories      12     272.6   280.2    283.3   181.0   185.8    193.8
+clk_cfg flops, late    198    309.9   323.3    330.4   176.7   184.5    188.0
 =====================  =====  ======  =======  ======  ======  =======  ======
 
 The port budgets of section 4 count from the mean arrival at the block's
@@ -277,9 +279,11 @@ each pin with no more.
 
 OCV is not in these figures. It is judged by sign-off timing of
 ``ser_data`` against the forwarded clocks, with 5% derates, 27 ps of setup
-and 8 ps of hold uncertainty. In run P05 that check missed output hold by
-up to 68.8 ps at SS and 43.8 ps at FF, and output setup by 0.7 ps at FF,
-because the data leaves ahead of its clock at every group. With 5%
+and 8 ps of hold uncertainty. In run P07 that check passes at SS, TT and
+FF: the worst output setup and hold slack of a group is 3.2 to 4.3 ps at
+SS and 4.3 ps (setup) and 17.9 ps (hold) at FF, from the matching step's
+report on the final database (run P05 missed output hold by up to 68.8 ps
+at SS). With 5%
 derates each skew grows by 5% of the unshared latency of the data path and
 5% of that of the clock path, as derived in Cowfish-TGEN specification,
 section 6.2.
@@ -333,24 +337,27 @@ in the abstract. The block routes signals on M1 to M7 and carries power
 only on M8 and M9, so the chip may strap onto the mesh anywhere over the
 block but must route no signal across it.
 
-The power of run P05 on the testbench's sustained workload, at the
-typical corner (0.70 V), is listed below. The memories' share comes from
-their typical-only models and is an estimate.
+The power of run P07 on the testbench's sustained workload, at the
+typical corner (0.70 V), as sign-off's power check reads it, is listed
+below. The memories' share comes from their typical-only models and is an
+estimate.
 
 ======================  ==========
 Part                    Power (mW)
 ======================  ==========
-Total                   93.2
+Total                   93.3
 Memories (estimate)     66.8
-Clock network           10.3
+Clock network           10.1
 Leakage                 1.8
 ======================  ==========
 
 Static drop inside the block is limited to 3% per rail from its M9 pins.
 It is computed with each of the eight descriptor banks at 1.5 mW and each
 of the four FIFO memories at 1.2 mW, 16.8 mW in all, and with the cells at
-the workload's power. Run P05 gave 1.28% (8.95 mV) on VDD and 1.32%
-(9.27 mV) on VSS, with ideal supplies on the 22 M9 straps of each net.
+the workload's power. Run P07 gave 1.28% (8.95 mV) on VDD and 1.47%
+(10.3 mV) on VSS, with ideal supplies on the 22 M9 straps of each net
+(run P05: 1.28% and 1.32%). Run P07 joins the M1 and M2 rails by one V1
+cut every 0.54 um, where run P05 had one every 36 nm.
 The chip grid's own drop to those straps adds to it, so the chip's budget
 must leave room for both.
 

@@ -136,8 +136,9 @@ next step; neither was run.
 sign-off command gave SIGNOFF FAIL with 24 checks passed: routing, drc,
 clocks and electrical failed only because their pending rows from P06
 covered nothing any more, slack was open and record not written. With
-those rows removed, a second ``signoff run`` on the same build
-(runs/P07_signoff_summary.txt) gave the verdict listed there. The
+those rows removed, a second ``signoff run`` on the same build gave
+SIGNOFF OPEN with 28 checks passed, slack and record open
+(runs/P07_signoff_summary.txt). The
 project's skew report and clock report passed at SS and FF, the scan
 shift simulation passed all 16 chains of the final netlist, and the
 Liberty comparison failed as before on the early output arrivals (744

@@ -44,7 +44,7 @@ with `make` in the working build at commit bed9ba4 from the floorplan on
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.6 ps at SS and 0.9 to 4.7 ps at FF, clocks within 18.8 ps, transitions 14.3 ps; with OCV and uncertainty 3.2 to 4.3 ps to spare at SS and 4.3 to 18.2 ps at FF | P07 |
 | SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final`) | P07 |
 | Static IR drop | at most 3% per rail | 1.47% (10.3 mV at TT) (memories at their stated powers, an estimate) | P07 |
-| Sign-off | SIGNOFF PASS | not signed off: every check passes but slack (scan-input hold at FF) and record (signoff/pending); power 93.3 mW | P07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack (scan-input hold at FF) and record are open (signoff/pending); power 93.3 mW | P07 |
 
 ## Status
 
