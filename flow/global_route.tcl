@@ -140,6 +140,20 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair.rpt
 
+# The legalization and rerouting of this round move the new buffers and
+# their wires: in run P07 hold at FF fell from the repair's +10.0 ps to
+# -7.0 ps here, and to -9.2 ps after detailed routing, on scan inputs. A
+# second hold round on the rerouted wires brought it back to +10.0 ps in a
+# trial on P07's tree database (run record P07, section 4).
+global_route -start_incremental
+estimate_parasitics -global_routing
+set_dont_touch $lane_clock_nets
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+unset_dont_touch $lane_clock_nets
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # ===========================================================================
 # Antennas
 # ===========================================================================

@@ -125,9 +125,13 @@ in mode shift, worst ``scan_in[9]`` to ``u_bank_4.read_data[14]`` SI at
 ``BUFx2`` hold buffers from the port, which the repair on global routes
 had set to +10.0 ps at FF; the legalization and rerouting in the same
 stage took the stage's own report to -7.0 ps, and the detailed route to
--9.2 ps. No Vt swap can slow RVT buffers further. A second hold round
-after the rerouting of that stage, or a routed ECO with new cells, is the
-next step; neither was run.
+-9.2 ps. No Vt swap can slow RVT buffers further. After this run the
+global-route stage got a second hold round on the rerouted wires (margin
+10 ps, at most 1% of new buffers). Tried on this run's tree database in a
+scratch folder, it found 207 endpoints under the margin, added 223 hold
+buffers and left hold at FF at +10.0 ps after its own legalization and
+rerouting, with setup unchanged (-14.0 ps at SS on the global routes).
+It has not been routed or signed off yet.
 
 5 Sign-off
 ==========
