@@ -270,7 +270,9 @@ covers it. Test names are those of the testbench runs.
        Run P07, with a 10 ps hold margin on the global routes: -9.2 ps at
        FF on 2 endpoints in mode func and -11.5 ps on 4 in mode shift,
        all behind ``scan_in[9]`` through four RVT hold buffers that the
-       legalization after the repair moved (still open).
+       legalization after the repair moved. A second hold round on the
+       rerouted global wires is now in the flow, tried at global route
+       (+10.0 ps at FF) and not routed yet (still open).
      - sign-off slack, run P07
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on

@@ -66,7 +66,9 @@ pass, along with the skew and clock reports.
 
 Open, each listed in signoff/pending with its figure and cause: scan
 input hold at FF behind `scan_in[9]` (-9.2 ps in mode func, -11.5 ps in
-mode shift), the Liberty models' early arrivals, and the sign-off record.
+mode shift; a second hold round on the global routes is in the flow,
+tried at global route and not routed yet), the Liberty models' early
+arrivals, and the sign-off record.
 The integration notes' generated pin map, memory and output-timing
 includes carry run P07's figures; their other figures still come from run
 P05. Two pulses a clock (4-tick trains) need `PENDING_EDGES` = 6, whose
