@@ -382,10 +382,11 @@ $(FINAL)/6_final.gds: $(FINAL)/6_final.gds.sha
 .PHONY: views views-commit liberty-compare liberty-compare-selftest pin-map output-timing
 
 VIEWS      := $(BUILD)/views
-VIEW_FILES := tgen.lef tgen_slow.lib tgen_fast.lib tgen_func.sdc tgen_shift.sdc
+VIEW_FILES := tgen.lef tgen_slow.lib tgen_slow_early.lib tgen_fast.lib tgen_fast_early.lib tgen_func.sdc tgen_shift.sdc
 
 views: $(VIEWS)/tgen.gds $(VIEWS)/tgen.lef $(VIEWS)/tgen.v $(VIEWS)/tgen_pg.v $(VIEWS)/tgen.spef \
-       $(VIEWS)/tgen_slow.lib $(VIEWS)/tgen_fast.lib $(VIEWS)/tgen_func.sdc $(VIEWS)/tgen_shift.sdc
+       $(VIEWS)/tgen_slow.lib $(VIEWS)/tgen_slow_early.lib $(VIEWS)/tgen_fast.lib $(VIEWS)/tgen_fast_early.lib \
+       $(VIEWS)/tgen_func.sdc $(VIEWS)/tgen_shift.sdc
 
 # Abstract, netlists and parasitics come from one session, the constraints
 # of each mode and the timing model of each corner from sessions of their
@@ -395,6 +396,8 @@ $(foreach mode,func shift,$(eval $(call openroad_step,views_$(mode),flow/views.t
 $(foreach corner,slow fast,$(eval $(call openroad_step,views_$(corner),flow/views.tcl,$(FINAL)/6_final.odb,$(VIEWS)/tgen_$(corner).lib,$(VIEWS)/tgen.spef $(VIEWS)/tgen_func.sdc flow/extraction.tcl,VIEW=timing CORNER=$(corner))))
 
 $(VIEWS)/tgen.lef $(VIEWS)/tgen.v $(VIEWS)/tgen_pg.v: $(VIEWS)/tgen.spef ;
+$(VIEWS)/tgen_slow_early.lib: $(VIEWS)/tgen_slow.lib ;
+$(VIEWS)/tgen_fast_early.lib: $(VIEWS)/tgen_fast.lib ;
 
 $(VIEWS)/tgen.gds: $(FINAL)/6_final.gds
 	@mkdir -p $(@D)
@@ -410,10 +413,10 @@ COMPARE := PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(FINAL)/6_f
            COMPARE_SPEF=$(VIEWS)/tgen.spef COMPARE_LEF=$(VIEWS)/tgen.lef COMPARE_DIR=$(VIEWS)/compare
 
 define compare_corner
-	$(COMPARE) CORNER=$(1) COMPARE_PART=flat COMPARE_MODEL=$(VIEWS)/tgen_$(1).lib \
+	$(COMPARE) CORNER=$(1) COMPARE_PART=flat COMPARE_MODEL=$(VIEWS)/tgen_$(1).lib COMPARE_EARLY_MODEL=$(VIEWS)/tgen_$(1)_early.lib \
 	  $(OPENROAD) scripts/liberty_compare.tcl > $(VIEWS)/compare/flat_$(1).log 2>&1 \
 	  || { tail -n 20 $(VIEWS)/compare/flat_$(1).log; exit 1; }
-	status=0; $(COMPARE) CORNER=$(1) COMPARE_PART=model COMPARE_MODEL=$(VIEWS)/tgen_$(1).lib \
+	status=0; $(COMPARE) CORNER=$(1) COMPARE_PART=model COMPARE_MODEL=$(VIEWS)/tgen_$(1).lib COMPARE_EARLY_MODEL=$(VIEWS)/tgen_$(1)_early.lib \
 	  $(OPENROAD) scripts/liberty_compare.tcl > $(VIEWS)/compare/model_$(1).log 2>&1 || status=$$?; \
 	  grep -v '^\[INFO' $(VIEWS)/compare/model_$(1).log; [ $$status -le 1 ]
 endef
@@ -434,7 +437,7 @@ liberty-compare-selftest: views
 	$(call compare_corner,slow)
 	$(call compare_corner,fast)
 	@for corner in slow fast; do \
-	  $(COMPARE) CORNER=$$corner COMPARE_PART=selftest COMPARE_MODEL=$(VIEWS)/tgen_$$corner.lib \
+	  $(COMPARE) CORNER=$$corner COMPARE_PART=selftest COMPARE_MODEL=$(VIEWS)/tgen_$$corner.lib COMPARE_EARLY_MODEL=$(VIEWS)/tgen_$${corner}_early.lib \
 	    $(OPENROAD) scripts/liberty_compare.tcl > $(VIEWS)/compare/selftest_$$corner.log 2>&1 \
 	    || { grep '^liberty_compare_selftest\|^  FAIL\|^FAIL.*liberty_compare' $(VIEWS)/compare/selftest_$$corner.log; exit 1; }; \
 	  grep '^liberty_compare_selftest\|^  FAIL' $(VIEWS)/compare/selftest_$$corner.log; \

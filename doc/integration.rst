@@ -380,7 +380,8 @@ sign-off.
      - abstract with the pins as placed, the supply mesh as pins and the
        signal layers blocked
    * - Liberty
-     - timing model for the chip top, one file for SS and one for FF
+     - timing models for the chip top: at SS and at FF, one for max
+       analysis (late arrivals) and one for min analysis (early arrivals)
    * - Netlist
      - final Verilog netlist with scan
    * - SPEF
@@ -413,11 +414,19 @@ The files are listed below.
      - abstract
      - written from the final database by ``flow/views.tcl``
    * - ``tgen_slow.lib``
-     - timing model, SS
+     - timing model, SS, max analysis
      - ``write_timing_model`` in a session with only the SS Liberty loaded
+   * - ``tgen_slow_early.lib``
+     - timing model, SS, min analysis
+     - ``tgen_slow.lib`` with its clock-to-output tables moved to the early
+       arrivals of the same session (section 12.2)
    * - ``tgen_fast.lib``
-     - timing model, FF
+     - timing model, FF, max analysis
      - ``write_timing_model`` in a session with only the FF Liberty loaded
+   * - ``tgen_fast_early.lib``
+     - timing model, FF, min analysis
+     - ``tgen_fast.lib`` with its clock-to-output tables moved to the early
+       arrivals of the same session (section 12.2)
    * - ``tgen.v``
      - netlist
      - ``write_verilog`` without fill and decap cells
@@ -453,10 +462,12 @@ below.
      - Liberty
      - Parasitics
    * - SS
-     - kit's SS cells (0.63 V, 100 C), ``tgen_slow.lib``
+     - kit's SS cells (0.63 V, 100 C), ``tgen_slow.lib`` and
+       ``tgen_slow_early.lib``
      - ``tgen.spef``
    * - FF
-     - kit's FF cells (0.77 V, 0 C), ``tgen_fast.lib``
+     - kit's FF cells (0.77 V, 0 C), ``tgen_fast.lib`` and
+       ``tgen_fast_early.lib``
      - ``tgen.spef``
 
 12.1 Abstract
@@ -532,6 +543,32 @@ declared as follows.
        -master_clock clk_core -divide_by 1 [get_pins {u_tgen/fwd_clk[0]}]
 
 Its latency is then the model's arc from ``clk_core`` to ``fwd_clk[0]``.
+
+A Liberty arc holds one delay table, and ``write_timing_model`` fills it
+from the late arrival. The outputs arrive earlier for hold analysis, even
+with no derate: the kit's cells give each input pin a capacitance range,
+of which early timing takes the low end and late timing the high end, so
+the block's clock tree and output paths are faster on the early side
+(about 23 ps of clock latency at SS at the output registers), and an
+output fed by several registers arrives first from the nearest. A model read for
+hold analysis would therefore show the data later than it comes, which
+hides hold misses at the chip. Each corner therefore has a second model,
+``tgen_slow_early.lib`` and ``tgen_fast_early.lib``, for min analysis. It
+is the late model with each clock-to-output table moved by the difference
+between the early and the late arrival at that port, for that clock edge
+and output transition, measured in the same session on the same timing.
+Every output ends in one port buffer that the early and the late path
+share, so that difference lies ahead of the buffer and holds at every
+load of the table. Setup and hold arcs and the output transitions are the
+same in both. The chip reads them as a pair for each corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max views/tgen_slow.lib
+   read_liberty -corner ss -min views/tgen_slow_early.lib
+   read_liberty -corner ff -max views/tgen_fast.lib
+   read_liberty -corner ff -min views/tgen_fast_early.lib
+
 The models cover functional mode only. Scan shift can be timed flat with
 ``tgen.v``, ``tgen.spef`` and ``tgen_shift.sdc``. How far the models
 follow flat timing is given in section 13.

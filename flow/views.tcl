@@ -314,5 +314,105 @@ if {$::env(VIEW) eq "layout"} {
     }
     write_lines $model $kept
 
+    # =======================================================================
+    # Early model
+    # =======================================================================
+
+    # A Liberty arc holds one delay table, and write_timing_model fills it
+    # from the late arrival. Early arrivals at the outputs come sooner, with
+    # no derate: the kit's cells give each input pin a capacitance range,
+    # of which early timing takes the low end and late timing the high end
+    # (on P08's tree database at SS, 374.1 against 397.3 ps of clock
+    # latency at the register of ser_data[0]), and an output fed by several
+    # registers arrives first from the nearest one.
+    # A model read for hold analysis must hold those early arrivals, so a
+    # second library is written for read_liberty -min. Every output stage
+    # ends in one port buffer, shared by the early and the late path, so
+    # the two tables differ by the arrival difference ahead of it, measured
+    # here on the same timing as the model and added to every entry.
+    set early_shift {}
+    foreach port [get_ports -filter "direction == output" *] {
+        set name [get_full_name $port]
+        set pin [sta::get_port_pin_error port $port]
+        sta::redirect_string_begin
+        set failed [catch {report_arrival -digits 3 $pin} message]
+        set text [sta::redirect_string_end]
+        if {$failed} {
+            error "views: report_arrival $name: $message"
+        }
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {$line eq ""} {
+                continue
+            }
+            if {![regexp {^(?:\((\S+) ([v^])\) )?r (\S+):(\S+) f (\S+):(\S+)$} $line \
+                      -> clock edge rise_early rise_late fall_early fall_late]} {
+                error "views: unparsed arrival at $name: $line"
+            }
+            if {$clock eq ""} {
+                continue
+            }
+            set edge [dict get {^ rise v fall} $edge]
+            foreach transition {rise fall} {
+                set early [set ${transition}_early]
+                set late [set ${transition}_late]
+                if {$early eq "---" && $late eq "---"} {
+                    continue
+                }
+                if {![string is double -strict $early] || ![string is double -strict $late]} {
+                    error "views: unparsed $transition arrival $early:$late at $name"
+                }
+                if {$early > $late + 0.001} {
+                    error "views: early $transition arrival $early after the late $late at $name"
+                }
+                dict set early_shift [list $name $clock $edge $transition] [expr {$early - $late}]
+            }
+        }
+    }
+
+    set early_model $views_dir/tgen_${corner}_early.lib
+    set early_lines [list "/* $generated; the early arrivals, for read_liberty -min */"]
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set shifted 0
+    set largest 0.0
+    foreach line [lrange $kept 1 end] {
+        if {[regexp {^(\s*library\s*\()tgen_$corner(\).*)$} $line -> head tail]} {
+            set line "${head}tgen_${corner}_early$tail"
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        }
+        regexp {^\s*related_pin : "([^"]+)";} $line -> related
+        regexp {^\s*timing_type : (\w+);} $line -> type
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+            && [regexp {^\s*values\(} $line]} {
+            if {![regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head numbers tail]} {
+                error "views: a table of $pin against $related spans lines: $line"
+            }
+            set key [list $pin $related [dict get {rising_edge rise falling_edge fall} $type] \
+                         [dict get {cell_rise rise cell_fall fall} $table]]
+            if {![dict exists $early_shift $key]} {
+                error "views: no early arrival for the $table arc of $pin from $related"
+            }
+            set shift [dict get $early_shift $key]
+            set line "$head[join [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}] ,]$tail"
+            set largest [expr {min($largest, $shift)}]
+            incr shifted
+        }
+        lappend early_lines $line
+    }
+    if {!$shifted} {
+        error "views: the early model shifted no clock-to-output table"
+    }
+    write_lines $early_model $early_lines
+    puts [format "views_%s: %s, %d clock-to-output tables moved by up to %.1f ps" \
+              $corner [file tail $early_model] $shifted $largest]
+
     puts "views_$corner: [file tail $model] from [file tail $::env(INPUT_DB)]"
 }

@@ -11,6 +11,7 @@ set corner $::env(CORNER)
 set part   $::env(COMPARE_PART)
 set work   $::env(COMPARE_DIR)
 set model  $::env(COMPARE_MODEL)
+set early_model $::env(COMPARE_EARLY_MODEL)
 set flat_file [file join $work flat_$corner.txt]
 
 # Anything that cannot be measured ends the run as a failure.
@@ -244,17 +245,17 @@ if {$part eq "flat"} {
 # Model
 # ===========================================================================
 
-foreach path [list $model $::env(COMPARE_LEF) $flat_file [file join $work tgen_wrapper.v] [file join $work unloaded_$corner.txt]] {
+foreach path [list $model $early_model $::env(COMPARE_LEF) $flat_file [file join $work tgen_wrapper.v] [file join $work unloaded_$corner.txt]] {
     if {![file readable $path]} {
         abandon "cannot read $path"
     }
 }
 
-# The self-test compares a copy of the model with two deliberate faults: the
-# setup arc of ev_record[5] removed, and 20 ps added to the rising
-# clock-to-output of ev_credit[3].
-if {$part eq "selftest"} {
-    set handle [open $model]
+# The self-test compares copies of the models with two deliberate faults:
+# the setup arc of ev_record[5] removed from the late model, and 20 ps added
+# to the rising clock-to-output of ev_credit[3] in both models.
+proc faulty_copy {source target remove_setup} {
+    set handle [open $source]
     set lines [split [read $handle] "\n"]
     close $handle
     set kept {}
@@ -273,10 +274,9 @@ if {$part eq "selftest"} {
             continue
         }
         if {$pin eq "ev_record\[5\]" && [regexp {^\s*timing\(\)\s*\{} $line]} {
-            set block $line
             set kept_index [llength $kept]
         }
-        if {$pin eq "ev_record\[5\]" && [regexp {timing_type : setup_rising;} $line]} {
+        if {$remove_setup && $pin eq "ev_record\[5\]" && [regexp {timing_type : setup_rising;} $line]} {
             # Drop the timing group that this line opened.
             set kept [lrange $kept 0 [expr {$kept_index - 1}]]
             set skip 1
@@ -292,13 +292,22 @@ if {$part eq "selftest"} {
         }
         lappend kept $line
     }
-    if {$removed != 1 || $shifted != 1} {
-        abandon "self-test copy: removed $removed setup arcs and shifted $shifted tables, expected 1 and 1"
+    if {$removed != $remove_setup || $shifted != 1} {
+        abandon "self-test copy of [file tail $source]: removed $removed setup arcs and shifted $shifted tables,\
+                 expected $remove_setup and 1"
     }
-    set model [file join $work tgen_${corner}_faulty.lib]
-    set handle [open $model w]
+    set handle [open $target w]
     puts -nonewline $handle [join $kept "\n"]
     close $handle
+}
+
+if {$part eq "selftest"} {
+    set faulty [file join $work tgen_${corner}_faulty.lib]
+    set faulty_early [file join $work tgen_${corner}_early_faulty.lib]
+    faulty_copy $model $faulty 1
+    faulty_copy $early_model $faulty_early 0
+    set model $faulty
+    set early_model $faulty_early
 }
 
 # OpenROAD links a netlist only against LEF masters, so the abstract is read
@@ -306,7 +315,9 @@ if {$part eq "selftest"} {
 source flow/settings.tcl
 read_lef $platform(TECH_LEF)
 read_lef $::env(COMPARE_LEF)
-read_liberty $model
+# The late model times max analysis and the early model min analysis.
+read_liberty -max $model
+read_liberty -min $early_model
 check_units
 read_verilog [file join $work tgen_wrapper.v]
 link_design tgen_wrapper
