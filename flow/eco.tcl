@@ -132,6 +132,47 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "eco: $hold_swaps launching flip-flops taken one Vt slower for scan input hold"
 
+# Other hold misses: the buffers on the data path, from the startpoint to
+# the endpoint, are taken one Vt slower (SLVT to LVT to RVT), which keeps
+# their footprints and wires, wherever their outputs keep 60 ps of setup.
+# This session holds both corners, and OpenSTA then reads some fast-corner
+# hold paths better than sign-off does one corner at a time (run P08:
+# ev_record[74] to u_intake.record_q[74] at +0.2 ps here and -0.6 ps alone
+# at FF), so every path under 3 ps is taken.
+set buffer_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    # The path list is read whole before any pin's setup slack is asked
+    # for, since that query updates the timing under the paths.
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 3.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            dict set candidates [get_full_name $pin] 1
+        }
+    }
+    set slower_cells {}
+    foreach name [dict keys $candidates] {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^((?:BUF|HB)\w+)_ASAP7_75t_(SL|L)$} $master -> size flavour]
+            && [get_property $pin slack_max] >= 60} {
+            dict set slower_cells [get_full_name $cell] ${size}_ASAP7_75t_[dict get $slower $flavour]
+        }
+    }
+    dict for {inst master} $slower_cells {
+        replace_cell $inst $master
+    }
+    incr buffer_swaps [dict size $slower_cells]
+    if {![dict size $slower_cells]} {
+        break
+    }
+}
+puts "eco: $buffer_swaps data-path buffers taken one Vt slower for hold"
+
 # Slew: the driver of each net with a pin over 310 ps, 3% under the
 # Liberty limit of 320 ps, is taken one Vt faster (RVT to LVT to SLVT),
 # which keeps its footprint and wires, where its output keeps 10 ps of
