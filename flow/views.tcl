@@ -330,6 +330,12 @@ if {$::env(VIEW) eq "layout"} {
     # ends in one port buffer, shared by the early and the late path, so
     # the two tables differ by the arrival difference ahead of it, measured
     # here on the same timing as the model and added to every entry.
+    # test_mode is free in this session and has a port delay, so it reaches
+    # the forwarded clocks through their gates as data, and its early
+    # arrival there comes half a period ahead of the clock's own (P08:
+    # fwd_clk[2] 814 ps before its late rise at SS). The clock-to-output
+    # arcs hold the clock's paths only, so those paths are set aside here.
+    set_false_path -from [get_ports test_mode]
     set early_shift {}
     foreach port [get_ports -filter "direction == output" *] {
         set name [get_full_name $port]
