@@ -270,9 +270,14 @@ covers it. Test names are those of the testbench runs.
        Run P07, with a 10 ps hold margin on the global routes: -9.2 ps at
        FF on 2 endpoints in mode func and -11.5 ps on 4 in mode shift,
        all behind ``scan_in[9]`` through four RVT hold buffers that the
-       legalization after the repair moved. A second hold round on the
-       rerouted global wires is now in the flow, tried at global route
-       (+10.0 ps at FF) and not routed yet (still open).
+       legalization after the repair moved. Run P08, with a second hold
+       round on the rerouted global wires: those paths +0.7 ps at FF in
+       the flow's final reports, and one input path, ``ev_record[74]`` to
+       ``u_intake.record_q[74]``, at -0.6 ps, which the ECO stage read as
+       +0.2 ps with both corners loaded. The ECO stage now takes hold-path
+       buffers under 3 ps one Vt slower: that path +1.4 ps, worst hold
+       +0.2 ps at FF in both modes in the flow's final reports of P08
+       (still open: not signed off).
      - sign-off slack, run P07
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on

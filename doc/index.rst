@@ -15,7 +15,7 @@ every edge to one tick of 111.1 ps, 288 Gb/s over 32 outputs.
 
 The documents are the specification with its floorplan and clocking, the
 interface specification of the ports and registers, the integration notes
-for the chip, the test plan and the design review.
+for the chip, the test plan, the design review and the release note.
 
 .. toctree::
    :maxdepth: 2
@@ -25,3 +25,4 @@ for the chip, the test plan and the design review.
    integration
    test_plan
    design_review
+   release

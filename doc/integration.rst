@@ -623,22 +623,24 @@ worst hold slack of -68.8 ps, the figures of the sign-off of run P05.
 13 Model accuracy and margins
 =============================
 
-``make liberty-compare`` times each model against flat timing of the block
-at its corner, one corner a session. Both sides get the same context:
+``make liberty-compare`` times each pair of models against flat timing of
+the block at its corner, one corner a session. The model side reads the
+late model for max analysis and the early model for min analysis, as a
+chip does (section 12.2). Both sides get the same context:
 zero port delays, ideal input drive, 5 fF on every output and no derates
 or uncertainty. The script compares the setup and hold slack of every
 input, the early and late arrival of every output for each launching
 clock edge, and the skew of each ``ser_data`` bit against the rising edge
 of its forwarded clock. A path that either side lacks fails the
 comparison, and so does any figure that differs by more than 1 ps.
-``make liberty-compare-selftest`` compares a copy of each model with one
-setup arc removed and one clock-to-output arc made 20 ps late, which must
-add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
+``make liberty-compare-selftest`` compares copies of the models with one
+setup arc removed from the late model and one clock-to-output arc made
+20 ps late in both, which must add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
 ``test_mode`` and the unused ``axi_wstrb`` inputs are left out.
 
-The largest differences on the P05 database are listed below (ps). A
-positive figure means that the model makes the path look better than
-flat timing does.
+The largest differences on the P05 database, before the early models
+were written, are listed below (ps). A positive figure means that the
+model makes the path look better than flat timing does.
 
 .. list-table::
    :header-rows: 1

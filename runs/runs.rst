@@ -19,7 +19,9 @@ their instance names were made distinct, on the placed database of
 reports of each corner, and the sign-off result is in its record. For P06 and
 P07, WNS and hold are sign-off's and take in the ``ser_data`` ports, and
 Area is the standard-cell area that sign-off's placement check reads on
-the final layout. Runs P01a and P01b were made before the first commit, at
+the final layout. For P08, WNS and hold are from the flow's final
+reports of the first ECO, one corner a session, since no sign-off run was
+made; its build started from a clean checkout of commit 2f0caef. Runs P01a and P01b were made before the first commit, at
 ``PENDING_EDGES`` = 6, so they name no commit.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
@@ -35,4 +37,5 @@ P04   none     route pass 1  -118.9  -4,592    -25.3  0         48k  n/a       P
 P05   951c646  sign-off      +0.5    0         -11.3  0         0    15,773    P05_signoff.rst
 P06   a2791fa  sign-off      +3.3    0         -22.0  0         332  17,976    P06_closure.rst
 P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P07_closure.rst
+P08   2f0caef  final         +3.9    0         -0.6   0         0    n/a       P08_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

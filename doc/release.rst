@@ -1,0 +1,140 @@
+..  ---------------------------------------------------------------------------
+..  release.rst : release note of tgen
+..  ---------------------------------------------------------------------------
+
+===========================
+Cowfish-TGEN release note
+===========================
+
+1 Release
+=========
+
+Release 1.0 of ``tgen`` is the routed block with its hand-off views. Its
+status, the figures of the run that made it and how to rebuild it are in
+the project's README. This note lists what the release delivers and its
+known limits.
+
+The release is made by ``signoff run signoff/tgen.toml --release`` on a
+clean checkout of the release commit, after ``make signoff`` has built
+every stage there. That run has not been made yet, and this note is not
+yet a release: the block is not signed off.
+
+2 Views
+=======
+
+The views are written from the final database by ``make views``, each
+corner in an OpenSTA session of its own (Cowfish-TGEN integration notes,
+section 12). The files committed in ``views/`` are checked by sign-off's
+rebuilt check against the ones that each sign-off run builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 20 38
+
+   * - File
+     - Committed
+     - Corners
+     - Use
+   * - ``tgen.lef``
+     - yes
+     - any
+     - abstract: pins as placed on M5, supply mesh on M8 and M9 as pins,
+       M1 to M7 blocked
+   * - ``tgen_slow.lib``
+     - yes
+     - SS (0.63 V, 100 C)
+     - timing model for max analysis (``read_liberty -max``)
+   * - ``tgen_slow_early.lib``
+     - yes
+     - SS (0.63 V, 100 C)
+     - timing model for min analysis (``read_liberty -min``)
+   * - ``tgen_fast.lib``
+     - yes
+     - FF (0.77 V, 0 C)
+     - timing model for max analysis (``read_liberty -max``)
+   * - ``tgen_fast_early.lib``
+     - yes
+     - FF (0.77 V, 0 C)
+     - timing model for min analysis (``read_liberty -min``)
+   * - ``tgen_func.sdc``, ``tgen_shift.sdc``
+     - yes
+     - both
+     - constraints of the modes ``func`` and ``shift`` as the chip reads
+       them, without ``set_driving_cell``
+   * - ``tgen.gds``
+     - no, rebuilt
+     - any
+     - final layout, memories as empty cells
+   * - ``tgen.v``, ``tgen_pg.v``
+     - no, rebuilt
+     - any
+     - final netlist without and with fill, decap and supplies
+   * - ``tgen.spef``
+     - no, rebuilt
+     - SS and FF
+     - parasitics of the routed block; the kit has one set of extraction
+       rules, so one file serves both corners
+
+The skew report of the output timing (Cowfish-TGEN integration notes, sections 8.2
+and 14) is committed with each run record in ``runs/``.
+
+3 Known limits
+==============
+
+3.1 Function
+------------
+
+* ``PENDING_EDGES`` = 2. Each channel holds two pending edges, which
+  places every edge exactly for trains with a period of 16 ticks or more
+  and at least 8 ticks from each fall to the next rise (Cowfish-TGEN
+  interface, section 5.4). Shorter periods set ``LATE``. One pulse a clock
+  (8-tick trains) needs ``PENDING_EDGES`` = 4, and two pulses a clock
+  (4-tick trains) need 6, whose 219,366 cells after synthesis exceed the
+  size ceiling.
+* Size. The first estimate was about 50,000 instances. At
+  ``PENDING_EDGES`` = 2 the block has 119,063 cells after synthesis
+  (run S01), mostly flip-flops, each with an inverter and an enable gate
+  in ASAP7. The placed and routed figures are in the README's target
+  table.
+
+3.2 Verification
+----------------
+
+Listed misses and unreached behaviour are given in Cowfish-TGEN test plan,
+sections 5 and 6:
+
+* ``ACTIVE`` is read two clocks behind the channel state, as the interface
+  now states (Cowfish-TGEN interface, section 7.3). The checks of the
+  test plan pass on the RTL.
+* No run places a late edge within a few clocks of a ``LATE`` read on
+  purpose, so the ``LATE`` read check is the weakest of the register
+  checks.
+* The configuration bridge's lost-response mark cannot change an output
+  with any legal input sequence (Cowfish-TGEN test plan, section 6), so
+  no run reaches
+  it.
+
+Mutant survivors of sign-off's mutant check (Cowfish-TGEN test plan,
+section 7):
+
+* ``tgen_clock_mux.sv:16``, clock mux select stuck at functional: caught
+  by the test-mode case of ``test=registers``.
+* ``tgen_desc_bank.sv:94`` and ``:102``, ``read_issued`` terms stuck at 1:
+  proved equivalent at every output of ``tgen`` by ``make mutant-equiv``,
+  from a start of zeros; a random power-up state was not proved.
+* ``tgen_channel.sv:678``, ``rise_close`` offset term stuck at 0
+  (mutant 108): open. It differs only for trains of period 8 to 15 ticks,
+  outside the rate limit of ``PENDING_EDGES`` = 2, so no run of the bench
+  has it. 272 single-descriptor trains at periods of 16 to 32 ticks gave
+  identical words on both, which is not a proof.
+
+3.3 Timing models
+-----------------
+
+The models hold nominal delays of the routed block at one output load
+per table, with the clock propagated through the block's own tree. Each
+arc holds one table, so a port reached by several paths carries the
+latest of them in the late model and the earliest in the early model, and
+the chip's own derates come on top. How far the models follow flat timing
+of the block, and the margins that a chip should leave on the block's
+ports, are given in Cowfish-TGEN integration notes, section 13.

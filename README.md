@@ -10,13 +10,17 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 
 ![Routed tgen by unit, run P07](runs/P07_final.png)
 
-The block is **not signed off**. Run P07 rebuilt it from the floorplan on
-with the SLVT lane cells, the sparser rail cuts and the trimmed clock
-balance that run P06's misses called for, and ran the whole sign-off on
-the result: every check passes but slack, where two scan-input endpoints
-at FF in mode func (four in mode shift) miss hold by up to 9.2 ps
-(11.5 ps), and record, which is written once slack closes. The project's
-skew and clock reports pass. The RTL is frozen (runs/rtl_freeze.rst).
+The block is **not signed off**. Run P07 ran the whole sign-off: every
+check passed but slack, where two scan-input endpoints at FF in mode func
+(four in mode shift) missed hold by up to 9.2 ps (11.5 ps), and record,
+which is written once slack closes. Run P08 rebuilt the block from a
+clean checkout with a second hold round on the global routes, which closed
+those scan-input paths; the flow's final reports then showed one input
+path at -0.6 ps of hold at FF, for which the ECO stage got a hold step.
+With it, the flow's final reports of P08 show setup and hold met at SS
+and FF in both modes, the worst hold +0.2 ps at FF (runs/P08_closure.rst).
+P08 has not been signed off: its build took most of this machine's time.
+The project's skew and clock reports passed on P07. The RTL is frozen (runs/rtl_freeze.rst).
 What still fails is listed in signoff/pending, each with its figure and
 cause.
 
@@ -64,11 +68,9 @@ proofs, Liberty comparison, route memory check), each with a self-test.
 In run P07 the DRC, routing, clock, electrical and output-window checks
 pass, along with the skew and clock reports.
 
-Open, each listed in signoff/pending with its figure and cause: scan
-input hold at FF behind `scan_in[9]` (-9.2 ps in mode func, -11.5 ps in
-mode shift; a second hold round on the global routes is in the flow,
-tried at global route and not routed yet), the Liberty models' early
-arrivals, and the sign-off record.
+Open: the sign-off of run P08, whose flow reports meet timing but which
+no sign-off run has judged, and, listed in signoff/pending with their
+figures and causes, the Liberty comparison and the sign-off record.
 The integration notes' generated pin map, memory and output-timing
 includes carry run P07's figures; their other figures still come from run
 P05. Two pulses a clock (4-tick trains) need `PENDING_EDGES` = 6, whose
@@ -93,8 +95,10 @@ sign-off:
     make signoff THREADS=10 SIGNOFF_CORES=8
 
 It runs `signoff run signoff/tgen.toml` beside the project's own scripts
-and fails if either fails. It takes about three hours. Detailed routing
-peaked at 31.8 GB in run P07, and its stage stops at once, saying what it
+and fails if either fails. It took about three hours on run P07's
+machine, and on run P08's, of the same kind, the stages to the views took
+about five, of which detailed routing 2.5. Detailed routing
+peaked at 31.8 GB in run P07 and 32.2 GB in P08, and its stage stops at once, saying what it
 needs, when less than 40 GB of memory and swap together are free, which a
 machine with 48 GB of memory gives without swap.
 Each stage writes its database under build/tgen/ and is redone only when
