@@ -8,7 +8,7 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 (288 Gb/s). It is one flat ASAP7 block, `tgen`, with 8 descriptor banks
 (`fakeram_256x64`) and 4 event FIFO memories (`fakeregfile_128x64`).
 
-![Routed tgen by unit, run P07](runs/P07_final.png)
+![Routed tgen by unit, run P08](runs/P08_final.png)
 
 The block is **not signed off**. Run P07 ran the whole sign-off: every
 check passed but slack, where two scan-input endpoints at FF in mode func
