@@ -131,13 +131,22 @@ AXI4-Lite data and responses, -43 to -50 ps on ``axi_bvalid`` and
 which several registers drive. The late model stayed byte for byte the
 same.
 
+``make liberty-compare`` on the committed views gave 105 figures beyond
+1 ps at SS and 82 at FF (P07, single models: 744 and 730), none missing.
+Inputs and the ``ser_data`` to ``fwd_clk`` skews match within 0.1 ps. The
+rest are output arrivals: the late models up to 1.9 ps (FF) and 2.2 ps
+(SS) earlier than flat timing, worst on ``ev_credit``, and the early
+models as much later, so the early side is now within 2.2 ps and no longer
+20 to 140 ps optimistic for hold. The cause of the ``ev_credit``
+differences was not traced.
+
 6 Not checked or not done
 =========================
 
 * No sign-off run was made on this build, so ``runs/signoff.csv`` is not
   written yet and no sign-off figure of this run is given.
-* The project's skew report, clock report, Liberty comparison and scan
-  shift simulation were not run on this build.
+* The project's skew report, clock report and scan shift simulation were
+  not run on this build.
 * The clean-checkout build was not carried to ``make signoff``'s end: the
   chain was stopped before sign-off, and the stages from the ECO on were
   redone with the ECO hold step, which is a committed change of the flow.
