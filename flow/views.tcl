@@ -315,78 +315,229 @@ if {$::env(VIEW) eq "layout"} {
     write_lines $model $kept
 
     # =======================================================================
-    # Early model
+    # Clock-to-output tables, measured at each load
     # =======================================================================
 
+    # Each output's tables are indexed by the load that a reader sees: its
+    # own load plus the pin capacitance that the model gives the port (the
+    # wire from the port buffer to the pin). write_timing_model fills them
+    # by changing the port loads within one session, but a port load that
+    # changes after the parasitics are read does not reach the net's
+    # parasitic network until they are read again: on P08's FF model,
+    # ev_credit[1] fell at 253.9 ps with 5 fF against 256.1 ps in a session
+    # timed with 5 fF from the start, the wire's share of the delay being
+    # that of no load (P08 liberty comparison). So each clock-to-output
+    # table is measured here: for each load of the index, every output
+    # gets that load less its pin capacitance, the parasitics are read
+    # again, and the arrival and transition at each pin are taken.
     # A Liberty arc holds one delay table, and write_timing_model fills it
     # from the late arrival. Early arrivals at the outputs come sooner, with
     # no derate: the kit's cells give each input pin a capacitance range,
     # of which early timing takes the low end and late timing the high end
     # (on P08's tree database at SS, 374.1 against 397.3 ps of clock
     # latency at the register of ser_data[0]), and an output fed by several
-    # registers arrives first from the nearest one.
-    # A model read for hold analysis must hold those early arrivals, so a
-    # second library is written for read_liberty -min. Every output stage
-    # ends in one port buffer, shared by the early and the late path, so
-    # the two tables differ by the arrival difference ahead of it, measured
-    # here on the same timing as the model and added to every entry.
+    # registers arrives first from the nearest one. A model read for hold
+    # analysis must hold those early arrivals, so a second library takes
+    # the early arrival and the fastest transition, for read_liberty -min,
+    # and the model itself the late arrival and the slowest transition.
+    # An index load below a pin's own capacitance is never looked up, since
+    # a reader adds that capacitance; those entries keep the shape that
+    # write_timing_model gave them, moved to meet the first measured one.
     # test_mode is free in this session and has a port delay, so it reaches
     # the forwarded clocks through their gates as data, and its early
     # arrival there comes half a period ahead of the clock's own (P08:
     # fwd_clk[2] 814 ps before its late rise at SS). The clock-to-output
     # arcs hold the clock's paths only, so those paths are set aside here.
+    # The combinational arcs from test_mode to fwd_clk keep the tables of
+    # write_timing_model.
     set_false_path -from [get_ports test_mode]
-    set early_shift {}
-    foreach port [get_ports -filter "direction == output" *] {
-        set name [get_full_name $port]
-        set pin [sta::get_port_pin_error port $port]
+
+    # Pin capacitance of each output and the load index of each table
+    set pin_cap {}
+    set loads {}
+    set pin ""
+    set direction ""
+    set type ""
+    set table ""
+    foreach line [lrange $kept 1 end] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set direction ""
+        }
+        regexp {^\s*direction : (\w+);} $line -> direction
+        if {$direction eq "output" && [regexp {^\s*capacitance : (\S+);} $line -> cap]} {
+            if {![string is double -strict $cap]} {
+                error "views: unparsed capacitance $cap of $pin"
+            }
+            dict set pin_cap $pin $cap
+        }
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+        }
+        regexp {^\s*timing_type : (\w+);} $line -> type
+        regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall rise_transition fall_transition}
+            && [regexp {^\s*index_1\("([^"]+)"\);} $line -> numbers]} {
+            foreach value [split $numbers ,] {
+                set value [string trim $value]
+                if {![string is double -strict $value]} {
+                    error "views: unparsed load index $value of $pin"
+                }
+                dict set loads $value 1
+            }
+        }
+    }
+    set loads [lsort -real [dict keys $loads]]
+    if {![llength $loads]} {
+        error "views: the model has no clock-to-output table"
+    }
+    set outputs [get_ports -filter "direction == output" *]
+    foreach port $outputs {
+        if {![dict exists $pin_cap [get_full_name $port]]} {
+            error "views: output [get_full_name $port] has no capacitance in the model"
+        }
+    }
+
+    # A table holds the delay from its clock edge, and an arrival counts
+    # from the clock's first rising edge: the edge times are the arrivals
+    # at the clock's own port.
+    proc edge_time {clock edge} {
+        set sources [get_property [get_clocks $clock] sources]
+        if {[llength $sources] != 1} {
+            error "views: clock $clock has [llength $sources] sources"
+        }
         sta::redirect_string_begin
-        set failed [catch {report_arrival -digits 3 $pin} message]
+        set failed [catch {report_arrival -digits 3 [lindex $sources 0]} message]
         set text [sta::redirect_string_end]
         if {$failed} {
-            error "views: report_arrival $name: $message"
+            error "views: report_arrival at the source of $clock: $message"
         }
         foreach line [split $text "\n"] {
-            set line [string trim $line]
-            if {$line eq ""} {
+            if {[regexp {^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] \
+                     -> name symbol rise_early rise_late fall_early fall_late]
+                && $name eq $clock && [dict get {^ rise v fall} $symbol] eq $edge} {
+                set early [set ${edge}_early]
+                set late [set ${edge}_late]
+                if {[string is double -strict $late] && $early == $late} {
+                    return $late
+                }
+            }
+        }
+        error "views: no $edge edge time of $clock in: $text"
+    }
+    set edge_times {}
+
+    # Arrivals as {LOAD PIN CLOCK EDGE TRANSITION early|late} and
+    # transitions as {LOAD PIN TRANSITION min|max}
+    set measured {}
+    foreach load $loads {
+        foreach port $outputs {
+            set external [expr {$load - [dict get $pin_cap [get_full_name $port]]}]
+            set_load [expr {max($external, 0.0)}] $port
+        }
+        read_spef $views_dir/tgen.spef
+        foreach port $outputs {
+            set name [get_full_name $port]
+            if {$load < [dict get $pin_cap $name]} {
                 continue
             }
-            if {![regexp {^(?:\((\S+) ([v^])\) )?r (\S+):(\S+) f (\S+):(\S+)$} $line \
-                      -> clock edge rise_early rise_late fall_early fall_late]} {
-                error "views: unparsed arrival at $name: $line"
+            set pin [sta::get_port_pin_error port $port]
+            sta::redirect_string_begin
+            set failed [catch {report_arrival -digits 3 $pin} message]
+            set text [sta::redirect_string_end]
+            if {$failed} {
+                error "views: report_arrival $name: $message"
             }
-            if {$clock eq ""} {
-                continue
-            }
-            set edge [dict get {^ rise v fall} $edge]
-            foreach transition {rise fall} {
-                set early [set ${transition}_early]
-                set late [set ${transition}_late]
-                if {$early eq "---" && $late eq "---"} {
+            foreach line [split $text "\n"] {
+                set line [string trim $line]
+                if {$line eq ""} {
                     continue
                 }
-                if {![string is double -strict $early] || ![string is double -strict $late]} {
-                    error "views: unparsed $transition arrival $early:$late at $name"
+                if {![regexp {^(?:\((\S+) ([v^])\) )?r (\S+):(\S+) f (\S+):(\S+)$} $line \
+                          -> clock edge rise_early rise_late fall_early fall_late]} {
+                    error "views: unparsed arrival at $name: $line"
                 }
-                if {$early > $late + 0.001} {
-                    error "views: early $transition arrival $early after the late $late at $name"
+                if {$clock eq ""} {
+                    continue
                 }
-                dict set early_shift [list $name $clock $edge $transition] [expr {$early - $late}]
+                set edge [dict get {^ rise v fall} $edge]
+                foreach transition {rise fall} {
+                    set early [set ${transition}_early]
+                    set late [set ${transition}_late]
+                    if {$early eq "---" && $late eq "---"} {
+                        continue
+                    }
+                    if {![string is double -strict $early] || ![string is double -strict $late]} {
+                        error "views: unparsed $transition arrival $early:$late at $name"
+                    }
+                    if {$early > $late + 0.001} {
+                        error "views: early $transition arrival $early after the late $late at $name"
+                    }
+                    if {![dict exists $edge_times "$clock $edge"]} {
+                        dict set edge_times "$clock $edge" [edge_time $clock $edge]
+                    }
+                    set origin [dict get $edge_times "$clock $edge"]
+                    dict set measured [list $load $name $clock $edge $transition early] [expr {$early - $origin}]
+                    dict set measured [list $load $name $clock $edge $transition late] [expr {$late - $origin}]
+                }
+            }
+            foreach transition {rise fall} {
+                foreach side {min max} {
+                    set slew [get_property $pin slew_${side}_$transition]
+                    if {![string is double -strict $slew]} {
+                        error "views: unparsed $side $transition transition '$slew' at $name"
+                    }
+                    dict set measured [list $load $name $transition $side] $slew
+                }
             }
         }
     }
 
+    # Entries of one table from the measurements under KEY, the load first
+    proc measured_table {name indices numbers cap key} {
+        set first ""
+        set values {}
+        foreach load $indices {
+            set full [list $load {*}$key]
+            if {$load < $cap} {
+                lappend values ""
+            } elseif {![dict exists $::measured $full]} {
+                error "views: no measurement of {$key} at $load fF"
+            } else {
+                lappend values [dict get $::measured $full]
+                if {$first eq ""} {
+                    set first [expr {[llength $values] - 1}]
+                }
+            }
+        }
+        if {$first eq ""} {
+            error "views: $name has no index load above its pin capacitance $cap"
+        }
+        set offset [expr {[lindex $values $first] - [lindex $numbers $first]}]
+        set result {}
+        foreach value $values original $numbers {
+            if {$value eq ""} {
+                set value [expr {$original + $offset}]
+            }
+            lappend result [format %.5f $value]
+        }
+        return $result
+    }
+
     set early_model $views_dir/tgen_${corner}_early.lib
+    set late_lines [list [lindex $kept 0]]
     set early_lines [list "/* $generated; the early arrivals, for read_liberty -min */"]
     set pin ""
     set related ""
     set type ""
     set table ""
-    set shifted 0
+    set index {}
+    set measured_tables 0
     set largest 0.0
+    set largest_at ""
     foreach line [lrange $kept 1 end] {
+        set early_line $line
         if {[regexp {^(\s*library\s*\()tgen_$corner(\).*)$} $line -> head tail]} {
-            set line "${head}tgen_${corner}_early$tail"
+            set early_line "${head}tgen_${corner}_early$tail"
         }
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
         if {[regexp {^\s*timing\(\)} $line]} {
@@ -395,30 +546,50 @@ if {$::env(VIEW) eq "layout"} {
         }
         regexp {^\s*related_pin : "([^"]+)";} $line -> related
         regexp {^\s*timing_type : (\w+);} $line -> type
-        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
-        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+        regexp {^\s*(\w+)\(\w*\)\s*\{} $line -> table
+        if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> numbers]} {
+            set index [lmap value [split $numbers ,] {string trim $value}]
+        }
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall rise_transition fall_transition}
             && [regexp {^\s*values\(} $line]} {
             if {![regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head numbers tail]} {
                 error "views: a table of $pin against $related spans lines: $line"
             }
-            set key [list $pin $related [dict get {rising_edge rise falling_edge fall} $type] \
-                         [dict get {cell_rise rise cell_fall fall} $table]]
-            if {![dict exists $early_shift $key]} {
-                error "views: no early arrival for the $table arc of $pin from $related"
+            set numbers [lmap value [split $numbers ,] {string trim $value}]
+            if {[llength $numbers] != [llength $index]} {
+                error "views: the $table table of $pin against $related has [llength $numbers] entries for [llength $index] loads"
             }
-            set shift [dict get $early_shift $key]
-            set line "$head[join [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}] ,]$tail"
-            set largest [expr {min($largest, $shift)}]
-            incr shifted
+            set cap [dict get $pin_cap $pin]
+            set edge [dict get {rising_edge rise falling_edge fall} $type]
+            if {$table in {cell_rise cell_fall}} {
+                set transition [dict get {cell_rise rise cell_fall fall} $table]
+                set late [measured_table $pin $index $numbers $cap [list $pin $related $edge $transition late]]
+                set early [measured_table $pin $index $numbers $cap [list $pin $related $edge $transition early]]
+                foreach value $late original $numbers load $index {
+                    if {$load >= $cap && abs($value - $original) > abs($largest)} {
+                        set largest [expr {$value - $original}]
+                        set largest_at "$pin $table from $related at $load fF"
+                    }
+                }
+            } else {
+                set transition [dict get {rise_transition rise fall_transition fall} $table]
+                set late [measured_table $pin $index $numbers $cap [list $pin $transition max]]
+                set early [measured_table $pin $index $numbers $cap [list $pin $transition min]]
+            }
+            set line "$head[join $late ,]$tail"
+            set early_line "$head[join $early ,]$tail"
+            incr measured_tables
         }
-        lappend early_lines $line
+        lappend late_lines $line
+        lappend early_lines $early_line
     }
-    if {!$shifted} {
-        error "views: the early model shifted no clock-to-output table"
+    if {!$measured_tables} {
+        error "views: no clock-to-output table was measured"
     }
+    write_lines $model $late_lines
     write_lines $early_model $early_lines
-    puts [format "views_%s: %s, %d clock-to-output tables moved by up to %.1f ps" \
-              $corner [file tail $early_model] $shifted $largest]
+    puts [format "views_%s: %d clock-to-output tables measured at %d loads, late arrivals moved by up to %+.1f ps (%s)" \
+              $corner $measured_tables [llength $loads] $largest $largest_at]
 
     puts "views_$corner: [file tail $model] from [file tail $::env(INPUT_DB)]"
 }
