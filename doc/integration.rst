@@ -415,18 +415,20 @@ The files are listed below.
      - written from the final database by ``flow/views.tcl``
    * - ``tgen_slow.lib``
      - timing model, SS, max analysis
-     - ``write_timing_model`` in a session with only the SS Liberty loaded
+     - ``write_timing_model`` in a session with only the SS Liberty loaded,
+       its clock-to-output tables measured at each load (section 12.2)
    * - ``tgen_slow_early.lib``
      - timing model, SS, min analysis
-     - ``tgen_slow.lib`` with its clock-to-output tables moved to the early
-       arrivals of the same session (section 12.2)
+     - ``tgen_slow.lib`` with the early arrivals and fastest transitions of
+       the same measurement (section 12.2)
    * - ``tgen_fast.lib``
      - timing model, FF, max analysis
-     - ``write_timing_model`` in a session with only the FF Liberty loaded
+     - ``write_timing_model`` in a session with only the FF Liberty loaded,
+       its clock-to-output tables measured at each load (section 12.2)
    * - ``tgen_fast_early.lib``
      - timing model, FF, min analysis
-     - ``tgen_fast.lib`` with its clock-to-output tables moved to the early
-       arrivals of the same session (section 12.2)
+     - ``tgen_fast.lib`` with the early arrivals and fastest transitions of
+       the same measurement (section 12.2)
    * - ``tgen.v``
      - netlist
      - ``write_verilog`` without fill and decap cells
@@ -544,23 +546,41 @@ declared as follows.
 
 Its latency is then the model's arc from ``clk_core`` to ``fwd_clk[0]``.
 
-A Liberty arc holds one delay table, and ``write_timing_model`` fills it
-from the late arrival. The outputs arrive earlier for hold analysis, even
-with no derate: the kit's cells give each input pin a capacitance range,
-of which early timing takes the low end and late timing the high end, so
-the block's clock tree and output paths are faster on the early side
-(about 23 ps of clock latency at SS at the output registers), and an
-output fed by several registers arrives first from the nearest. A model read for
-hold analysis would therefore show the data later than it comes, which
-hides hold misses at the chip. Each corner therefore has a second model,
-``tgen_slow_early.lib`` and ``tgen_fast_early.lib``, for min analysis. It
-is the late model with each clock-to-output table moved by the difference
-between the early and the late arrival at that port, for that clock edge
-and output transition, measured in the same session on the same timing.
-Every output ends in one port buffer that the early and the late path
-share, so that difference lies ahead of the buffer and holds at every
-load of the table. Setup and hold arcs and the output transitions are the
-same in both. The chip reads them as a pair for each corner:
+Each output's clock-to-output tables are indexed by the load that a
+reader sees there: the chip's load on the pin plus the pin capacitance
+that the model gives the port, which is the wire from the port buffer to
+the pin. ``write_timing_model`` fills them by changing the port loads
+within one session, but OpenSTA carries a port load that changes after
+the parasitics are read into the net's parasitic network only when they
+are read again. The wire's share of the delay then stays that of the
+first load timed: on P08's FF model, ``ev_credit[1]`` fell 253.9 ps after
+``clk_core`` with 5 fF on the pin, against 256.1 ps timed flat with the
+5 fF from the start, and the model's transition there was 16.8 ps
+against 34.1 ps at the pin. The views script therefore measures every
+clock-to-output table itself: for each load of the table's index, every
+output gets that load less its pin capacitance, the parasitics are read
+again, and the arrival and transition at each pin are taken for each
+clock edge. An index load below a pin's own capacitance is never looked
+up, since a reader adds that capacitance; those entries keep the shape
+that ``write_timing_model`` gave them, moved to meet the first measured
+entry. The combinational arcs from ``test_mode`` to ``fwd_clk`` keep
+``write_timing_model``'s tables; they carry no transition while the chip
+holds ``test_mode`` at 0.
+
+A Liberty arc holds one delay table, and the outputs arrive earlier for
+hold analysis than for setup, even with no derate: the kit's cells give
+each input pin a capacitance range, of which early timing takes the low
+end and late timing the high end, so the block's clock tree and output
+paths are faster on the early side (about 23 ps of clock latency at SS at
+the output registers), and an output fed by several registers arrives
+first from the nearest. A model read for hold analysis with the late
+arrivals would show the data later than it comes, which hides hold
+misses at the chip. Each corner therefore has two models from the same
+measurement: ``tgen_slow.lib`` and ``tgen_fast.lib`` hold the late
+arrivals and the slowest transitions, for max analysis, and
+``tgen_slow_early.lib`` and ``tgen_fast_early.lib`` the early arrivals and
+the fastest transitions, for min analysis. Their setup and hold arcs are
+the same. The chip reads them as a pair for each corner:
 
 .. code-block:: tcl
 

@@ -5,6 +5,49 @@
 source flow/corners.tcl
 source flow/extraction.tcl
 
+# Hold margin of the ECO's swaps. This session holds both corners, and
+# OpenSTA then reads some fast-corner hold paths better than sign-off does
+# one corner at a time (run P08: ev_record[74] to u_intake.record_q[74] at
+# +0.2 ps here and -0.6 ps alone at FF), so every path under 3 ps is taken.
+set eco_hold_margin 3.0
+
+# ===========================================================================
+# Shift-mode hold paths, in a session of their own
+# ===========================================================================
+
+# The ECO session below times functional mode. Shift mode has constraints
+# of its own, so its hold paths under the margin are found by this script
+# in sessions of their own, with the same database and parasitics and one
+# corner each, as sign-off times them: one line for each path, its slack,
+# endpoint and the output pins along its data path from the startpoint.
+# The port delays count from the register nearest the mean clock arrival,
+# which a two-corner session picks at both corners together; run P08's
+# sign-off at FF alone read scan_in[9] at -0.7 ps, which the ECO's
+# two-corner shift session put above 3 ps.
+if {[info exists ::env(ECO_SHIFT_PATHS)]} {
+    open_corner $::env(INPUT_DB) $::env(ECO_SHIFT_CORNER)
+    read_layout_parasitics $::env(ECO_SHIFT_SPEF)
+    read_mode shift 1
+    report_corners eco_shift
+    set handle [open $::env(ECO_SHIFT_PATHS) w]
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        set slack [get_property $path slack]
+        puts $handle [list $slack [get_full_name [get_property $path endpoint]] $pins]
+        incr count
+    }
+    close $handle
+    puts "eco_shift: $count shift-mode hold paths under $eco_hold_margin ps"
+    exit
+}
+
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports $stage_dir/logs
 
@@ -58,6 +101,156 @@ proc unwired_nets {{except {}}} {
         }
     }
     return $count
+}
+
+# First-metal landings of a wire: each first-metal point and each via that
+# ends on first metal, as boxes {x0 y0 x1 y1} in database units with the
+# via's first-metal enclosure, and a flag that tells a via from a point.
+proc wire_landings {wire} {
+    set landings {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set point {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            if {$layer eq "M1"} {
+                lassign $point x y
+                lappend landings [list $x $y $x $y 0]
+            }
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set top [[$via getTopLayer] getName]
+            if {$bottom eq "M1" && [llength $point] >= 2} {
+                lassign $point x y
+                foreach box [$via getBoxes] {
+                    set box_layer [$box getTechLayer]
+                    if {$box_layer ne "NULL" && [$box_layer getName] eq "M1"} {
+                        lappend landings [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] 1]
+                    }
+                }
+            }
+            set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            if {$layer eq "M1"} {
+                return {unknown}
+            }
+        }
+    }
+    return $landings
+}
+
+# First-metal shapes of a master as {TERMINAL x0 y0 x1 y1}, TERMINAL being
+# empty for an obstruction
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+                    lappend shapes [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+            lappend shapes [list "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+
+# Whether INST can become MASTER in place with its wires kept: MASTER has
+# the same size, and every first-metal landing of the wires of its signal
+# pins within the cell lies on a shape of the same pin of MASTER, with the
+# via's enclosure at least the first-metal spacing away from every shape
+# of another pin or obstruction. The wires are those detached for the
+# repair (WIRES, net name to wire).
+proc wires_fit {inst master_name wires} {
+    set db_inst [[ord::get_db_block] findInst $inst]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$db_inst eq "NULL" || $master eq "NULL"} {
+        return 0
+    }
+    set old [$db_inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        return 0
+    }
+    set orient [$db_inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        return 0
+    }
+    set spacing [[[[ord::get_db] getTech] findLayer M1] getSpacing]
+    set box [$db_inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set shapes [master_shapes $master]
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![is_signal $net]} {
+            continue
+        }
+        set terminal [[$iterm getMTerm] getName]
+        if {![dict exists $wires [$net getName]]} {
+            continue
+        }
+        set landings [wire_landings [dict get $wires [$net getName]]]
+        if {$landings eq "unknown"} {
+            return 0
+        }
+        foreach landing $landings {
+            lassign $landing ax0 ay0 ax1 ay1 is_via
+            if {$ax1 < $x0 || $ax0 > $x0 + $width || $ay1 < $y0 || $ay0 > $y0 + $height} {
+                continue
+            }
+            # Into the master's frame
+            set xs [list [expr {$ax0 - $x0}] [expr {$ax1 - $x0}]]
+            set ys [list [expr {$ay0 - $y0}] [expr {$ay1 - $y0}]]
+            if {$orient in {MY R180}} {
+                set xs [lmap x $xs {expr {$width - $x}}]
+            }
+            if {$orient in {MX R180}} {
+                set ys [lmap y $ys {expr {$height - $y}}]
+            }
+            set lx0 [tcl::mathfunc::min {*}$xs]
+            set lx1 [tcl::mathfunc::max {*}$xs]
+            set ly0 [tcl::mathfunc::min {*}$ys]
+            set ly1 [tcl::mathfunc::max {*}$ys]
+            set cx [expr {($lx0 + $lx1) / 2}]
+            set cy [expr {($ly0 + $ly1) / 2}]
+            set on_pin 0
+            foreach shape $shapes {
+                lassign $shape owner sx0 sy0 sx1 sy1
+                if {$owner eq $terminal} {
+                    if {$cx >= $sx0 && $cx <= $sx1 && $cy >= $sy0 && $cy <= $sy1} {
+                        set on_pin 1
+                    }
+                } elseif {$lx0 < $sx1 + $spacing && $lx1 > $sx0 - $spacing
+                          && $ly0 < $sy1 + $spacing && $ly1 > $sy0 - $spacing} {
+                    return 0
+                }
+            }
+            if {!$on_pin} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 set placement_before [placement_snapshot]
@@ -135,43 +328,125 @@ puts "eco: $hold_swaps launching flip-flops taken one Vt slower for scan input h
 # Other hold misses: the buffers on the data path, from the startpoint to
 # the endpoint, are taken one Vt slower (SLVT to LVT to RVT), which keeps
 # their footprints and wires, wherever their outputs keep 60 ps of setup.
-# This session holds both corners, and OpenSTA then reads some fast-corner
-# hold paths better than sign-off does one corner at a time (run P08:
-# ev_record[74] to u_intake.record_q[74] at +0.2 ps here and -0.6 ps alone
-# at FF), so every path under 3 ps is taken.
-set buffer_swaps 0
-for {set round 0} {$round < 3} {incr round} {
-    # The path list is read whole before any pin's setup slack is asked
-    # for, since that query updates the timing under the paths.
-    set candidates {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 3.0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-                continue
-            }
-            dict set candidates [get_full_name $pin] 1
-        }
-    }
-    set slower_cells {}
-    foreach name [dict keys $candidates] {
+# A path whose buffers are all RVT already, such as the scan-input paths
+# that the tree stage's hold repair built of BUFx2 (run P08's sign-off:
+# scan_in[9] at -0.7 ps in shift mode at FF), gets one of them, the last
+# that qualifies, changed to the delay buffer HB2xp67 of the same size,
+# about 10 ps slower at FF, where the buffer's wires land on the delay
+# buffer's pins as they are (wires_fit), so that no wire changes; a path
+# with no such buffer is left as it is. The platform keeps the x0.67
+# cells out of synthesis and repair, for their pin access; here the wires
+# are in place already.
+set wires_detached {}
+foreach {net wire} $detached {
+    dict set wires_detached [$net getName] $wire
+}
+set delay_buffer {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set delay_swaps 0
+set delay_refused 0
+
+# Swaps for one hold path given by the output pins along it: the Vt swaps,
+# and where there are none, or ALSO_DELAY is 1, one delay buffer, as
+# {instance master} pairs
+proc hold_swaps_for {pins wires {also_delay 0}} {
+    global slower delay_buffer delay_refused
+    set swaps {}
+    set delays {}
+    foreach name $pins {
         set pin [get_pins $name]
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[regexp {^((?:BUF|HB)\w+)_ASAP7_75t_(SL|L)$} $master -> size flavour]
-            && [get_property $pin slack_max] >= 60} {
-            dict set slower_cells [get_full_name $cell] ${size}_ASAP7_75t_[dict get $slower $flavour]
+        if {[get_property $pin slack_max] < 60} {
+            continue
+        }
+        if {[regexp {^((?:BUF|HB)\w+)_ASAP7_75t_(SL|L)$} $master -> size flavour]} {
+            dict set swaps [get_full_name $cell] ${size}_ASAP7_75t_[dict get $slower $flavour]
+        } elseif {$master eq [lindex $delay_buffer 0]} {
+            set delays [linsert $delays 0 [get_full_name $cell]]
         }
     }
-    dict for {inst master} $slower_cells {
+    if {![dict size $swaps] || $also_delay} {
+        foreach delay $delays {
+            if {[wires_fit $delay [lindex $delay_buffer 1] $wires]} {
+                dict set swaps $delay [lindex $delay_buffer 1]
+                break
+            }
+            incr delay_refused
+        }
+    }
+    return $swaps
+}
+
+set buffer_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    # The paths are read whole before any pin's setup slack is asked for,
+    # since that query updates the timing under the paths.
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend paths $pins
+    }
+    set swaps {}
+    foreach pins $paths {
+        set swaps [dict merge $swaps [hold_swaps_for $pins $wires_detached]]
+    }
+    dict for {inst master} $swaps {
+        if {[string match HB2xp67* $master]} {
+            incr delay_swaps
+        } else {
+            incr buffer_swaps
+        }
         replace_cell $inst $master
     }
-    incr buffer_swaps [dict size $slower_cells]
-    if {![dict size $slower_cells]} {
+    if {![dict size $swaps]} {
         break
     }
 }
-puts "eco: $buffer_swaps data-path buffers taken one Vt slower for hold"
+puts "eco: $buffer_swaps data-path buffers taken one Vt slower and $delay_swaps changed to delay buffers for functional hold"
+
+# Shift-mode hold paths under the margin, timed in a session of their own
+# on the database as the ECO found it, take the same swaps, the Vt swaps
+# and a delay buffer together, since that session is not timed again.
+# Those swaps only slow buffers, which delays no clock, shift mode has a
+# 10 ns period, and each keeps 60 ps of functional setup at its output.
+set ::env(ECO_SHIFT_SPEF) $stage_dir/reports/eco_before.spef
+set shift_paths {}
+foreach corner {slow fast} {
+    set ::env(ECO_SHIFT_CORNER) $corner
+    set ::env(ECO_SHIFT_PATHS) $stage_dir/reports/eco_shift_paths_$corner.txt
+    exec openroad -no_init -no_splash -threads 4 -exit flow/eco.tcl > $stage_dir/logs/eco_shift_$corner.log 2>@1
+    puts [string trim [exec grep {^eco_shift} $stage_dir/logs/eco_shift_$corner.log]]
+    set handle [open $::env(ECO_SHIFT_PATHS)]
+    set shift_paths [concat $shift_paths [split [read -nonewline $handle] "\n"]]
+    close $handle
+}
+unset ::env(ECO_SHIFT_PATHS) ::env(ECO_SHIFT_CORNER)
+set shift_swaps {}
+foreach line $shift_paths {
+    lassign $line slack endpoint pins
+    set shift_swaps [dict merge $shift_swaps [hold_swaps_for $pins $wires_detached 1]]
+}
+set shift_vt 0
+set shift_delay 0
+dict for {inst master} $shift_swaps {
+    if {[get_property [get_cells $inst] ref_name] eq $master} {
+        continue
+    }
+    if {[string match HB2xp67* $master]} {
+        incr shift_delay
+    } else {
+        incr shift_vt
+    }
+    replace_cell $inst $master
+}
+puts "eco: [llength $shift_paths] shift-mode hold paths under $eco_hold_margin ps, $shift_vt buffers taken one Vt slower and $shift_delay changed to delay buffers"
+puts "eco: $delay_refused buffers passed over for a delay buffer, their wires not landing on its pins"
 
 # Slew: the driver of each net with a pin over 310 ps, 3% under the
 # Liberty limit of 320 ps, is taken one Vt faster (RVT to LVT to SLVT),
