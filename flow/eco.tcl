@@ -21,9 +21,7 @@ set eco_hold_margin 3.0
 # corner each, as sign-off times them: one line for each path, its slack,
 # endpoint and the output pins along its data path from the startpoint.
 # The port delays count from the register nearest the mean clock arrival,
-# which a two-corner session picks at both corners together; run P08's
-# sign-off at FF alone read scan_in[9] at -0.7 ps, which the ECO's
-# two-corner shift session put above 3 ps.
+# which a two-corner session picks at both corners together.
 if {[info exists ::env(ECO_SHIFT_PATHS)]} {
     open_corner $::env(INPUT_DB) $::env(ECO_SHIFT_CORNER)
     read_layout_parasitics $::env(ECO_SHIFT_SPEF)
