@@ -20,12 +20,61 @@ set eco_hold_margin 3.0
 # in sessions of their own, with the same database and parasitics and one
 # corner each, as sign-off times them: one line for each path, its slack,
 # endpoint and the output pins along its data path from the startpoint.
-# The port delays count from the register nearest the mean clock arrival,
-# which a two-corner session picks at both corners together.
+# The flow's other sessions leave scan_en free in shift mode, since
+# OpenSTA passes no rising edge through a channel clock gate whose clock
+# arc carries the kit's condition (ENA) + (!ENA * SE) while SE is held at
+# 1 (free_gate_controls). That times the channel clocks through another
+# arc of the gate and moves the register that the port delays count from,
+# the one nearest the mean clock arrival: the flow's reports put
+# scan_in[9] above 3 ps of shift hold at FF, and run P08's sign-off, which
+# holds scan_en at 1, at -0.7 ps. These sessions therefore read copies of
+# the kit's sequential libraries without that condition, written to the
+# stage folder, and the shift constraints as they are.
+proc unconditioned_copy {library folder} {
+    file mkdir $folder
+    set copy [file join $folder [file rootname [file tail $library]]]
+    if {[file extension $copy] ne ".lib"} {
+        append copy .lib
+    }
+    set input [open "|zcat -f $library"]
+    set lines [split [read $input] "\n"]
+    close $input
+    set kept {}
+    set removed 0
+    foreach line $lines {
+        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+            incr removed
+            continue
+        }
+        lappend kept $line
+    }
+    if {!$removed} {
+        error "eco_shift: no clock gate condition in $library"
+    }
+    set output [open $copy w]
+    puts -nonewline $output [join $kept "\n"]
+    close $output
+    return $copy
+}
+
 if {[info exists ::env(ECO_SHIFT_PATHS)]} {
-    open_corner $::env(INPUT_DB) $::env(ECO_SHIFT_CORNER)
+    set corner $::env(ECO_SHIFT_CORNER)
+    set ::loaded_corners [list $corner]
+    read_db $::env(INPUT_DB)
+    define_corners $corner
+    suppress_message STA 1111
+    suppress_message STA 1140
+    suppress_message STA 1212
+    foreach library $::platform([string toupper $corner]_LIB_FILES) {
+        if {[string match *_SEQ_* [file tail $library]]} {
+            set library [unconditioned_copy $library [file join $::env(STAGE_DIR) liberty]]
+        }
+        read_liberty -corner $corner $library
+    }
+    source $::platform(SET_RC_TCL)
     read_layout_parasitics $::env(ECO_SHIFT_SPEF)
-    read_mode shift 1
+    set ::clock_tree_built 1
+    read_sdc constraints/tgen_shift.sdc
     report_corners eco_shift
     set handle [open $::env(ECO_SHIFT_PATHS) w]
     set count 0
