@@ -220,12 +220,34 @@ proc master_shapes {master} {
     return $shapes
 }
 
+# SHAPES cut to the box WINDOW {x0 y0 x1 y1}, those that reach into it
+# only, in a sorted list
+proc clipped_shapes {shapes window} {
+    lassign $window wx0 wy0 wx1 wy1
+    set clipped {}
+    foreach shape $shapes {
+        lassign $shape owner sx0 sy0 sx1 sy1
+        set x0 [expr {max($sx0, $wx0)}]
+        set y0 [expr {max($sy0, $wy0)}]
+        set x1 [expr {min($sx1, $wx1)}]
+        set y1 [expr {min($sy1, $wy1)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+            lappend clipped [list $owner $x0 $y0 $x1 $y1]
+        }
+    }
+    return [lsort $clipped]
+}
+
 # Whether INST can become MASTER in place with its wires kept: MASTER has
-# the same size, and every first-metal landing of the wires of its signal
-# pins within the cell lies on a shape of the same pin of MASTER, with the
-# via's enclosure at least the first-metal spacing away from every shape
-# of another pin or obstruction. The wires are those detached for the
-# repair (WIRES, net name to wire).
+# the same size, every first-metal landing of the wires of its signal pins
+# within the cell lies on a shape of the same pin of MASTER, and around
+# each landing, to the first-metal spacing beyond it, MASTER has the same
+# first-metal shapes as the cell's present master, so that the metal that
+# the router checked there is unchanged. Run P09 required only the
+# spacing to other pins and obstructions, and its sign-off found a notch
+# of first metal where a via enclosure, placed for BUFx2's longer output
+# stub, overhung HB2xp67's shorter one (hold19590). The wires are those
+# detached for the repair (WIRES, net name to wire).
 proc wires_fit {inst master_name wires} {
     set db_inst [[ord::get_db_block] findInst $inst]
     set master [[ord::get_db] findMaster $master_name]
@@ -247,6 +269,7 @@ proc wires_fit {inst master_name wires} {
     set width [$master getWidth]
     set height [$master getHeight]
     set shapes [master_shapes $master]
+    set old_shapes [master_shapes $old]
     foreach iterm [$db_inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![is_signal $net]} {
@@ -283,16 +306,16 @@ proc wires_fit {inst master_name wires} {
             set on_pin 0
             foreach shape $shapes {
                 lassign $shape owner sx0 sy0 sx1 sy1
-                if {$owner eq $terminal} {
-                    if {$cx >= $sx0 && $cx <= $sx1 && $cy >= $sy0 && $cy <= $sy1} {
-                        set on_pin 1
-                    }
-                } elseif {$lx0 < $sx1 + $spacing && $lx1 > $sx0 - $spacing
-                          && $ly0 < $sy1 + $spacing && $ly1 > $sy0 - $spacing} {
-                    return 0
+                if {$owner eq $terminal && $cx >= $sx0 && $cx <= $sx1 && $cy >= $sy0 && $cy <= $sy1} {
+                    set on_pin 1
                 }
             }
             if {!$on_pin} {
+                return 0
+            }
+            set window [list [expr {$lx0 - $spacing}] [expr {$ly0 - $spacing}] \
+                             [expr {$lx1 + $spacing}] [expr {$ly1 + $spacing}]]
+            if {[clipped_shapes $shapes $window] ne [clipped_shapes $old_shapes $window]} {
                 return 0
             }
         }
