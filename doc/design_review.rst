@@ -276,9 +276,17 @@ covers it. Test names are those of the testbench runs.
        ``u_intake.record_q[74]``, at -0.6 ps, which the ECO stage read as
        +0.2 ps with both corners loaded. The ECO stage now takes hold-path
        buffers under 3 ps one Vt slower: that path +1.4 ps, worst hold
-       +0.2 ps at FF in both modes in the flow's final reports of P08
-       (still open: not signed off).
-     - sign-off slack, run P07
+       +0.2 ps at FF in both modes in the flow's final reports of P08.
+       Sign-off of P08 found ``scan_in[9]`` at -0.7 ps in mode shift at
+       FF: the flow's sessions leave ``scan_en`` free in shift mode, which
+       moves the register that the port delays count from. Run P09's ECO
+       finds shift-mode hold paths as sign-off times them, one corner a
+       session, and gives each all-RVT hold path one same-size delay
+       buffer where its wires fit: sign-off's slack passes in every mode and
+       corner (hold +3.1 ps at FF), but one delay buffer left a first-metal
+       notch marker, so the block is not signed off (run P09). The ECO's
+       wire check is tightened for the next run.
+     - sign-off slack, run P09
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on
        placement estimates, and no port buffer on the 16 ``scan_out``

@@ -449,9 +449,14 @@ by ``make views-commit``, and each starts with a comment that names the
 make targets. Sign-off compares the committed files with the ones just
 built, and the Liberty figures may differ by 1% or 0.5 ps. Built twice from
 the P05 database, at 4 and at 2 threads, every view came out identical,
-the netlists included. Whether a rebuild of the whole flow from a clean
-checkout reproduces the database, and with it the views, has not been
-tried. The netlists and the SPEF are not committed.
+the netlists included. Run P08, built from a clean checkout on another
+machine of the same kind at the same thread count, repeated run P07's
+figures at every stage up to the first hold round on the global routes.
+A clean clone built in another folder gave P08's databases byte for byte
+through the repair after the clock tree, and different ones from the
+shift-mode hold repair on (run P09's record, section 7). Views rebuilt
+from a clean checkout therefore need not equal the committed ones, and a
+release commits the views of its own build. The netlists and the SPEF are not committed.
 
 The two corners of the views are those of sign-off, given in the table
 below.
@@ -658,9 +663,9 @@ setup arc removed from the late model and one clock-to-output arc made
 20 ps late in both, which must add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
 ``test_mode`` and the unused ``axi_wstrb`` inputs are left out.
 
-The largest differences on the P05 database, before the early models
-were written, are listed below (ps). A positive figure means that the
-model makes the path look better than flat timing does.
+The largest differences on the P09 database are listed below (ps). A
+positive figure means that the model makes the path look better than
+flat timing does.
 
 .. list-table::
    :header-rows: 1
@@ -671,77 +676,67 @@ model makes the path look better than flat timing does.
      - FF
      - Worst at
    * - Input setup slack
-     - +0.8
      - +0.0
-     - ``axi_arvalid``
+     - +0.0
+     -
    * - Input hold slack
      - +0.0
      - +0.0
      -
-   * - Output late arrival, ``ev_credit[4]``
-     - +36.9
-     - +15.6
-     - ``ev_credit[4]``
-   * - Output late arrival, every other output
-     - +2.8
-     - +2.6
-     - ``fwd_clk[3]``
-   * - Output early arrival, AXI4-Lite
-     - +142.2
-     - +70.5
-     - ``axi_wready``
-   * - Output early arrival, ``ev_credit``
-     - +25.9
-     - +13.3
-     - ``ev_credit[22]``, ``ev_credit[26]``
-   * - Output early arrival, ``scan_out``
-     - +26.5
-     - +14.2
-     - ``scan_out[15]``, ``scan_out[2]``
-   * - Output early arrival, ``ser_data`` and ``fwd_clk``
-     - +32.5
-     - +19.8
-     - ``fwd_clk[3]``
+   * - Output late arrival
+     - -0.9 to +0.2
+     - -0.5 to +0.1
+     - ``axi_rdata[0]`` rise; ``ev_credit[3]`` (SS) and ``ev_credit[1]``
+       (FF) fall
+   * - Output early arrival
+     - -0.2 to +0.9
+     - -0.1 to +0.5
+     - ``axi_rdata[0]`` rise
    * - ``ser_data`` to ``fwd_clk`` skew, late
-     - -2.5 to +0.3
-     - -2.3 to +0.3
+     - +0.0
+     - +0.0
      -
    * - ``ser_data`` to ``fwd_clk`` skew, early
-     - -3.8 to +4.7
-     - -2.5 to +3.8
+     - +0.0
+     - +0.0
      -
 
-The comparison fails at both corners on the P05 database, with no path
-missing and 1,269 (SS) and 1,266 (FF) figures beyond 1 ps. The inputs
-match within 0.8 ps. The differences on the outputs have three causes.
+``make liberty-compare`` on run P09's views compared 3,280 figures at each
+corner.
 
-* A model holds one clock-to-output table per arc, from the latest path,
-  so it gives the late arrival for early analysis as well. In flat timing
-  the early clock arrival at the block's registers is about 20 to 25 ps
-  ahead of the late one (section 3.2), so even an output with a single
-  path arrives earlier than the model shows, and an output whose paths
-  differ in length, such as ``axi_wready``, arrives up to 142 ps earlier.
-* The table depends on the port's own load only. ``ev_credit[4]`` is
-  driven from the register that also drives ``scan_out[6]`` directly, and
-  the 5 fF on ``scan_out[6]`` slows it by up to 37 ps at SS, which the
-  model cannot show. Timed flat with ``scan_out[6]`` unloaded,
-  ``ev_credit[4]`` arrives within 1 ps of the model.
-* The remaining late differences are at most 2.8 ps, on ``fwd_clk[3]``,
-  the ``scan_out`` ports and some ``axi_rdata`` bits, and their cause was
-  not traced.
+Both corners pass with no path missing and no figure beyond 1 ps. The
+remaining output differences, at most 0.9 ps, were not traced; flat
+timing takes the chip's 5 fF plus the pin capacitance exactly, while the
+model interpolates between the loads of its index, which lie a factor of
+two apart, and that interpolation can account for them. Earlier models
+differed far more, for causes now removed from the views script:
 
-A chip that times the block from the models should therefore leave the
-margins below on the block's ports, beyond its own uncertainty (ps).
+* Run P05's single model of each corner held the late arrival only, so
+  early analysis saw every output 20 to 142 ps later than it comes
+  (``axi_wready`` at SS); the early models of section 12.2 answer this.
+* ``write_timing_model`` filled the tables by changing the port loads in
+  one session, and OpenSTA carries a changed port load into the wire's
+  parasitic network only when the parasitics are read again, so the
+  tables missed part of the wire's delay at every load but the first: on
+  run P08's models the late arrivals were up to 2.2 ps early at 5 fF, on
+  ``ev_credit``, with 105 (SS) and 82 (FF) figures beyond 1 ps, and at
+  184 fF the tables were up to 90 ps early. The tables are now measured
+  at each load (section 12.2).
+* P05's ``ev_credit[4]`` was 37 ps later in flat timing, since its
+  register also drove ``scan_out[6]`` and that port's load slowed it,
+  which a table indexed by the port's own load cannot show. Every
+  ``scan_out`` now has its own port buffer.
+
+A chip that times the block from the models should leave the margins
+below on the block's ports, beyond its own uncertainty (ps): the largest
+difference of each class, rounded up, and at least 1 ps.
 
 =============================================  =====  =====
 Margin                                         SS     FF
 =============================================  =====  =====
-Setup on ``ev_credit[4]``                      37     16
-Setup on every other output                    3      3
-Hold on AXI4-Lite outputs                      143    71
-Hold on ``ev_credit`` and ``scan_out``         27     15
-Hold on ``ser_data`` and ``fwd_clk``           33     20
-Skew of ``ser_data`` to ``fwd_clk``, each way  5      4
+Setup on every output                          1      1
+Hold on every output                           1      1
+Skew of ``ser_data`` to ``fwd_clk``, each way  1      1
 =============================================  =====  =====
 
 The inputs need no margin of their own for the model. The chip's clock

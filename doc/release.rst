@@ -131,10 +131,14 @@ section 7):
 3.3 Timing models
 -----------------
 
-The models hold nominal delays of the routed block at one output load
-per table, with the clock propagated through the block's own tree. Each
-arc holds one table, so a port reached by several paths carries the
-latest of them in the late model and the earliest in the early model, and
-the chip's own derates come on top. How far the models follow flat timing
+The models hold nominal delays of the routed block, with the clock
+propagated through the block's own tree. Each clock-to-output table is
+measured at the seven loads of its index, and a load between them is
+interpolated. Each arc holds one table, so a port reached by several
+paths carries the latest of them in the late model and the earliest in
+the early model, and the chip's own derates come on top. The
+combinational arcs from ``test_mode`` to ``fwd_clk`` keep the tables that
+``write_timing_model`` gives, whose wire delay does not follow the load;
+they carry no transition while the chip holds ``test_mode`` at 0. How far the models follow flat timing
 of the block, and the margins that a chip should leave on the block's
 ports, are given in Cowfish-TGEN integration notes, section 13.

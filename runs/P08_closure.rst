@@ -150,3 +150,12 @@ differences was not traced.
 * The clean-checkout build was not carried to ``make signoff``'s end: the
   chain was stopped before sign-off, and the stages from the ECO on were
   redone with the ECO hold step, which is a committed change of the flow.
+
+7 Later
+=======
+
+A sign-off run was made on this build's final database afterwards, at
+commit 8d72464: 28 checks passed and slack failed by 0.7 ps of shift-mode
+hold at FF on ``scan_in[9]``. It is recorded in runs/P09_closure.rst,
+section 1. The project's skew and clock reports were run on this build's
+final database too, and passed at SS and FF.

@@ -19,10 +19,14 @@ their instance names were made distinct, on the placed database of
 reports of each corner, and the sign-off result is in its record. For P06 and
 P07, WNS and hold are sign-off's and take in the ``ser_data`` ports, and
 Area is the standard-cell area that sign-off's placement check reads on
-the final layout. For P08, WNS and hold are from the flow's final
-reports of the first ECO, one corner a session, since no sign-off run was
-made; its build started from a clean checkout of commit 2f0caef. Runs P01a and P01b were made before the first commit, at
-``PENDING_EDGES`` = 6, so they name no commit.
+the final layout. For P08, whose build started from a clean checkout of
+commit 2f0caef, WNS and hold are those of its sign-off at commit 8d72464,
+after the ECO hold step (runs/P09_closure.rst, section 1). Run
+P09 redid P08's stages from the ECO on at commit 5f51e6c; its WNS and hold
+are sign-off's, its DRC column counts sign-off's routing markers, and
+Area is sign-off's cell area. Runs P01a and P01b were
+made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
+commit.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
@@ -37,5 +41,6 @@ P04   none     route pass 1  -118.9  -4,592    -25.3  0         48k  n/a       P
 P05   951c646  sign-off      +0.5    0         -11.3  0         0    15,773    P05_signoff.rst
 P06   a2791fa  sign-off      +3.3    0         -22.0  0         332  17,976    P06_closure.rst
 P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P07_closure.rst
-P08   2f0caef  final         +3.9    0         -0.6   0         0    n/a       P08_closure.rst
+P08   2f0caef  sign-off      +3.9    0         -0.7   0         0    18,114    P08_closure.rst
+P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P09_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

@@ -8,47 +8,45 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 (288 Gb/s). It is one flat ASAP7 block, `tgen`, with 8 descriptor banks
 (`fakeram_256x64`) and 4 event FIFO memories (`fakeregfile_128x64`).
 
-![Routed tgen by unit, run P08](runs/P08_final.png)
+![Routed tgen by unit, run P08; run P09 draws the same picture](runs/P08_final.png)
 
-The block is **not signed off**. Run P07 ran the whole sign-off: every
-check passed but slack, where two scan-input endpoints at FF in mode func
-(four in mode shift) missed hold by up to 9.2 ps (11.5 ps), and record,
-which is written once slack closes. Run P08 rebuilt the block from a
-clean checkout with a second hold round on the global routes, which closed
-those scan-input paths; the flow's final reports then showed one input
-path at -0.6 ps of hold at FF, for which the ECO stage got a hold step.
-With it, the flow's final reports of P08 show setup and hold met at SS
-and FF in both modes, the worst hold +0.2 ps at FF (runs/P08_closure.rst).
-P08 has not been signed off: its build took most of this machine's time.
-The project's skew and clock reports passed on P07. The RTL is frozen (runs/rtl_freeze.rst).
-What still fails is listed in signoff/pending, each with its figure and
-cause.
+The block is **not signed off**. Run P09's sign-off
+(runs/P09_closure.rst) passed every check but routing: slack now passes
+in every mode and corner, with hold +3.1 ps at FF, and one first-metal
+notch marker remains at a delay buffer that the ECO stage put on a scan
+input path in place of a BUFx2. The ECO's wire check has been tightened
+for it (commit b22f8a7), and the stages from the ECO on have not yet been
+redone with it. The project's skew report, clock report, Liberty
+comparison, scan shift simulation and four-state check pass on P09's
+database. P09 carried run P08's build, made from a clean checkout, on
+from the ECO stage. The RTL is frozen (runs/rtl_freeze.rst). What still
+fails is listed in signoff/pending, each with its figure and cause.
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-results. Unless a row says otherwise, the figures come from run P07, made
-with `make` in the working build at commit bed9ba4 from the floorplan on
-(synthesis unchanged from P05), as runs/P07_closure.rst records.
+results. Unless a row says otherwise, the figures come from run P09 and
+its sign-off (`signoff run signoff/tgen.toml --record` at commit 06fc386,
+flow of commit 5f51e6c), as runs/P09_closure.rst records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 888.9 ps at SS, 5% OCV, 27 ps setup uncertainty | routed, extracted, sign-off: +3.9 ps at SS, +4.8 ps at TT, +4.3 ps at FF, `ser_data` against its forwarded clock included | P07 |
-| Hold | 8 ps uncertainty, SS and FF | +3.2 ps at SS and +4.7 ps at TT; -9.2 ps at FF on 2 scan-input endpoints (-11.5 ps on 4 in mode shift), not met; `ser_data` output hold met at every corner | P07 |
+| Core clock | 888.9 ps at SS, 5% OCV, 27 ps setup uncertainty | routed, extracted, sign-off: +3.9 ps at SS, +4.8 ps at TT, +4.3 ps at FF, `ser_data` against its forwarded clock included | P09 |
+| Hold | 8 ps uncertainty, SS and FF | sign-off: +3.1 ps at SS and FF in mode func, +3.3 ps (SS) and +3.1 ps (FF) in mode shift, +8.7 ps or more at TT; `ser_data` output hold met at every corner | P09 |
 | Records accepted | 1.0 a clock | 1.0 | bench `test=workload` |
 | Output rate | 288 Gb/s (256 bits a clock) | 256 bits a clock checked against the model, 288 Gb/s | bench `test=workload` |
 | Tick-to-pin latency | constant, at most 5 clocks | 5 clocks on every channel (asserted) | bench, every run |
 | Arming | at most 12 clocks after acceptance | placed exactly at 12 clocks on every channel | bench `test=trains` |
-| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2, 123,998 placed cells at the end (sign-off's placement check) | P07, S01 |
-| Utilization | 52% at the start | 52.00% at the floorplan, 57.8% of the core at the end | P07 |
-| Outline (fixed at RTL freeze) | 5:1 strip | core 466.182 x 92.880 um, die 470.502 x 97.200 um | P07 |
-| Signal layers | M1 to M7, M8 and M9 power only | flow settings, placed database and sign-off's routing check | P07 |
-| clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 263.2 to 329.4 ps, memories 272.6 to 283.3 ps, skew 66.2 ps at SS (clock report) | P07 |
-| Lane groups | registers within 10 ps, data bits within 15 ps | registers within 1.2 to 1.5 ps at SS on the global routes (flow report); data bits within 3.5 ps at SS and 3.8 ps at FF (skew report) | P07 |
-| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.6 ps at SS and 0.9 to 4.7 ps at FF, clocks within 18.8 ps, transitions 14.3 ps; with OCV and uncertainty 3.2 to 4.3 ps to spare at SS and 4.3 to 18.2 ps at FF | P07 |
-| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final`) | P07 |
-| Static IR drop | at most 3% per rail | 1.47% (10.3 mV at TT) (memories at their stated powers, an estimate) | P07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, slack (scan-input hold at FF) and record are open (signoff/pending); power 93.3 mW | P07 |
+| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2; 18,114 um2 of standard cells on the final layout (sign-off) | P09, S01 |
+| Utilization | 52% at the start | 52.00% at the floorplan, 57.4% of the core at the end (clock report) | P09 |
+| Outline (fixed at RTL freeze) | 5:1 strip | core 466.182 x 92.880 um, die 470.502 x 97.200 um | P09 |
+| Signal layers | M1 to M7, M8 and M9 power only | flow settings, placed database and sign-off's routing check | P09 |
+| clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 263.6 to 331.0 ps, memories 272.0 to 283.1 ps, skew 67.4 ps at SS (clock report) | P09 |
+| Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.5 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes (flow report) | P09, P07 |
+| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.8 ps at SS and 0.9 to 4.8 ps at FF, clocks within 18.8 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P09 |
+| SLVT share | at most 28% of instances | 7.3% of the final instances, fillers included (`make check-vt-final`) | P09 |
+| Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, routing fails on one first-metal notch marker (signoff/pending); power 93.4 mW | P09 |
 
 ## Status
 
@@ -65,17 +63,25 @@ views (committed in views/ and checked by sign-off's rebuilt check), the
 pictures, and the project's own scripts (skew report, clock report, scan
 shift simulation, SLVT share, four-state check, mutant equivalence
 proofs, Liberty comparison, route memory check), each with a self-test.
-In run P07 the DRC, routing, clock, electrical and output-window checks
-pass, along with the skew and clock reports.
+On run P09, sign-off passes every check but routing, and the skew and
+clock reports, the Liberty comparison with its self-test, the scan shift
+simulation, the SLVT share and the four-state check pass.
 
-Open: the sign-off of run P08, whose flow reports meet timing but which
-no sign-off run has judged, and, listed in signoff/pending with their
-figures and causes, the Liberty comparison and the sign-off record.
+Open: sign-off's routing check (one marker, above) and the record, which
+is written from a passing sign-off run, both in signoff/pending; then
+`make signoff` to its end on a clean checkout of the current flow, and
+release 1.0 (its release run, `signoff run signoff/tgen.toml --release`
+on a clean checkout of the release commit). A clean clone of
+commit 8d72464 built in another folder has reached the detailed route
+with slightly different global and detailed routes from P08's (1,312,594
+against 1,313,614 vias, 0 violations; runs/P09_closure.rst, section 7),
+so a release run gives figures of its own.
 The integration notes' generated pin map, memory and output-timing
-includes carry run P07's figures; their other figures still come from run
-P05. Two pulses a clock (4-tick trains) need `PENDING_EDGES` = 6, whose
-219,366 cells exceed the size ceiling; the delivered value 2 runs trains
-of 16 ticks and more at full rate (doc/interface.rst, section 5.4).
+includes carry run P09's figures; some of their other figures still come
+from runs P05 and P07. Two pulses a clock (4-tick trains) need
+`PENDING_EDGES` = 6, whose 219,366 cells exceed the size ceiling; the
+delivered value 2 runs trains of 16 ticks and more at full rate
+(doc/interface.rst, section 5.4).
 
 ## Running
 
