@@ -201,8 +201,29 @@ global route on the figures differ too: M2 has one routing track fewer
 (1,352,085 against 1,352,086), the global route counts 1,049,113 vias
 against 1,048,585 and takes other clock-balance stages out, and the
 detailed route, 0 violations after 9,771 s at a peak of 32.0 GB, has
-1,312,594 vias against 1,313,614. The cause was not traced. Its stages from the ECO on were
-stopped each time the ECO changed and restarted with the current flow.
+1,312,594 vias against 1,313,614. The cause was not traced.
+
+Its stages from the ECO on were stopped each time the ECO changed and
+redone with the flow of commit b22f8a7. Its ECO found 5 shift-mode hold
+paths under 3 ps at FF and made 3 Vt swaps and 2 delay buffers; on 19
+buffers the wires did not fit a delay buffer under the tightened check.
+Its two-corner functional session found no path to change.
+``signoff run signoff/tgen.toml --only routing,slack`` on its final
+database then failed slack:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 1589 s
+           fail hold/func/FF: -0.005716 ns (at least 0), scan_in[9] to u_bank_4.read_data[14]$_DFFE_PP_/SI; 2 of 38928 endpoints miss, by 0.008088 ns in all
+           fail hold/shift/FF: -0.00684 ns (at least 0), scan_in[9] to u_bank_4.read_data[14]$_DFFE_PP_/SI; 2 of 38928 endpoints miss, by 0.01034 ns in all
+
+On this build the ``scan_in[9]`` path is 6 ps short at FF in both modes.
+No buffer on it takes a delay buffer with its wires kept, and the ECO
+times functional mode with both corners and ``test_mode`` free, where the
+path did not show. So the ECO needs functional-mode sessions timed as
+sign-off times them, like the shift-mode ones, and a way to add delay
+where no buffer fits. Its routing check had not finished when the run
+was stopped.
 
 8 Pictures
 ==========

@@ -75,7 +75,9 @@ on a clean checkout of the release commit). A clean clone of
 commit 8d72464 built in another folder has reached the detailed route
 with slightly different global and detailed routes from P08's (1,312,594
 against 1,313,614 vias, 0 violations; runs/P09_closure.rst, section 7),
-so a release run gives figures of its own.
+so a release run gives figures of its own. On that build, with the
+tightened ECO, sign-off's slack failed by 6 ps of hold at FF on
+`scan_in[9]` in both modes, where no buffer could take a delay buffer.
 The integration notes' generated pin map, memory and output-timing
 includes carry run P09's figures; some of their other figures still come
 from runs P05 and P07. Two pulses a clock (4-tick trains) need
