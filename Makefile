@@ -322,17 +322,15 @@ eco: $(ROUTE)/5_3_eco.odb
 
 $(eval $(call openroad_step,global_route,flow/global_route.tcl,$(CTS)/4_cts.odb,$(ROUTE)/5_1_global.odb,$(BACKEND)))
 $(eval $(call openroad_step,detail_route,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)/5_2_route.odb,$(BACKEND)))
-# The ECO round makes Vt swaps only unless ECO_NEW_CELLS = 1, whose new
-# cells are then routed incrementally; the forwarded clocks are matched last.
+# The ECO round makes Vt swaps and delay buffers in place, and hold buffers
+# where those cannot slow a path enough; with ECO_NEW_CELLS = 1 it also
+# repairs slew and hold by the resizer. New cells are routed incrementally,
+# and a round without them passes the database on. The forwarded clocks are
+# matched last.
 ECO_NEW_CELLS ?= 0
 ROUTE_LOCK    ?= $(ROUTE)/route.lock
 $(eval $(call openroad_step,eco,flow/eco.tcl,$(ROUTE)/5_2_route.odb,$(ROUTE)/5_3_1_repair.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl,ECO_NEW_CELLS=$(ECO_NEW_CELLS)))
-ifeq ($(ECO_NEW_CELLS),1)
-$(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ROUTE)/5_3_1_repair.odb,$(ROUTE)/5_3_2_routed.odb,,ROUTE_LOCK=$(ROUTE_LOCK)))
-else
-$(ROUTE)/5_3_2_routed.odb: $(ROUTE)/5_3_1_repair.odb
-	cp $< $@
-endif
+$(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ROUTE)/5_3_1_repair.odb,$(ROUTE)/5_3_2_routed.odb,,ROUTE_LOCK=$(ROUTE_LOCK) ROUTE_THREADS=$(THREADS)))
 $(eval $(call openroad_step,fwd_match,flow/fwd_match.tcl,$(ROUTE)/5_3_2_routed.odb,$(ROUTE)/5_3_eco.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl))
 
 # ===========================================================================
@@ -527,13 +525,15 @@ clock-report-selftest: $(FINAL)/6_final.odb
 .PHONY: signoff signoff-scripts
 
 SIGNOFF_OUT := $(BUILD)/signoff/tgen
+# Options of the sign-off command, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 # Every stage is rebuilt as its inputs require, then the sign-off command
 # runs beside the project's own scripts; both results are printed, and the
 # target fails if either fails.
 signoff: final views
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 || status=1; \
 	wait $$signoff_job || status=1; \

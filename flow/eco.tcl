@@ -5,31 +5,40 @@
 source flow/corners.tcl
 source flow/extraction.tcl
 
-# Hold margin of the ECO's swaps. This session holds both corners, and
-# OpenSTA then reads some fast-corner hold paths better than sign-off does
-# one corner at a time (run P08: ev_record[74] to u_intake.record_q[74] at
-# +0.2 ps here and -0.6 ps alone at FF), so every path under 3 ps is taken.
+# Hold margin of the ECO's swaps and delay cells. Sign-off times each mode
+# and corner in a session of its own, and the ECO's hold repair is judged
+# in sessions like those (below); every path under 3 ps there is taken.
 set eco_hold_margin 3.0
 
 # ===========================================================================
-# Shift-mode hold paths, in a session of their own
+# Hold paths as sign-off times them, in sessions of their own
 # ===========================================================================
 
-# The ECO session below times functional mode. Shift mode has constraints
-# of its own, so its hold paths under the margin are found by this script
-# in sessions of their own, with the same database and parasitics and one
-# corner each, as sign-off times them: one line for each path, its slack,
-# endpoint and the output pins along its data path from the startpoint.
-# The flow's other sessions leave scan_en free in shift mode, since
-# OpenSTA passes no rising edge through a channel clock gate whose clock
-# arc carries the kit's condition (ENA) + (!ENA * SE) while SE is held at
-# 1 (free_gate_controls). That times the channel clocks through another
-# arc of the gate and moves the register that the port delays count from,
-# the one nearest the mean clock arrival: the flow's reports put
-# scan_in[9] above 3 ps of shift hold at FF, and run P08's sign-off, which
-# holds scan_en at 1, at -0.7 ps. These sessions therefore read copies of
-# the kit's sequential libraries without that condition, written to the
-# stage folder, and the shift constraints as they are.
+# The ECO session below holds both corners and leaves free the mode pin
+# that holds a clock gate (free_gate_controls). Both change the hold that
+# it reads on port inputs:
+# - With both corners loaded, OpenSTA reads some fast-corner hold paths
+#   better than one corner alone does (run P08: ev_record[74] to
+#   u_intake.record_q[74] at +0.2 ps in the two-corner session and -0.6 ps
+#   alone at FF).
+# - OpenSTA passes no rising edge through a channel clock gate whose clock
+#   arc carries the kit's condition (ENA) + (!ENA * SE) while SE is held at
+#   1. The flow's sessions therefore leave scan_en free in shift mode and
+#   test_mode free in func mode, which times the gated clocks through
+#   another arc of the gate and moves the register that the port delays
+#   count from, the one nearest the mean clock arrival. Run P08's sign-off,
+#   which holds the mode pins, read scan_in[9] at -0.7 ps of shift hold at
+#   FF where the flow read more than 3 ps; a clean build of commit b22f8a7
+#   read -5.7 ps (func) and -6.8 ps (shift) on the same port, which its
+#   two-corner functional session did not show at all.
+# The hold paths under the margin are therefore found by this script in
+# sessions of their own, one mode and one corner each, with the database
+# as the repair has left it, the extracted parasitics, the mode's
+# constraints as they are, and copies of the kit's sequential libraries
+# without that condition, written to the stage folder: one line for each
+# path, with its slack, its endpoint, the output pins along its data path
+# and the input pins along it after the startpoint. Each session writes
+# its library copies to a folder of its own, since they run side by side.
 proc unconditioned_copy {library folder} {
     file mkdir $folder
     set copy [file join $folder [file rootname [file tail $library]]]
@@ -49,7 +58,7 @@ proc unconditioned_copy {library folder} {
         lappend kept $line
     }
     if {!$removed} {
-        error "eco_shift: no clock gate condition in $library"
+        error "eco_session: no clock gate condition in $library"
     }
     set output [open $copy w]
     puts -nonewline $output [join $kept "\n"]
@@ -57,41 +66,52 @@ proc unconditioned_copy {library folder} {
     return $copy
 }
 
-if {[info exists ::env(ECO_SHIFT_PATHS)]} {
-    set corner $::env(ECO_SHIFT_CORNER)
+if {[info exists ::env(ECO_SESSION_PATHS)]} {
+    set mode $::env(ECO_SESSION_MODE)
+    set corner $::env(ECO_SESSION_CORNER)
     set ::loaded_corners [list $corner]
-    read_db $::env(INPUT_DB)
+    read_db $::env(ECO_SESSION_DB)
     define_corners $corner
     suppress_message STA 1111
     suppress_message STA 1140
     suppress_message STA 1212
     foreach library $::platform([string toupper $corner]_LIB_FILES) {
         if {[string match *_SEQ_* [file tail $library]]} {
-            set library [unconditioned_copy $library [file join $::env(STAGE_DIR) liberty]]
+            set library [unconditioned_copy $library [file join $::env(STAGE_DIR) liberty ${mode}_$corner]]
         }
         read_liberty -corner $corner $library
     }
     source $::platform(SET_RC_TCL)
-    read_layout_parasitics $::env(ECO_SHIFT_SPEF)
+    read_layout_parasitics $::env(ECO_SESSION_SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/tgen_shift.sdc
-    report_corners eco_shift
-    set handle [open $::env(ECO_SHIFT_PATHS) w]
+    read_sdc constraints/tgen_$mode.sdc
+    report_corners "eco_session $mode"
+    set handle [open $::env(ECO_SESSION_PATHS) w]
     set count 0
+    set worst ""
     foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-        set pins {}
-        foreach point [get_property $path points] {
+        set outputs {}
+        set inputs {}
+        foreach point [lrange [get_property $path points] 1 end] {
             set pin [get_property $point pin]
-            if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-                lappend pins [get_full_name $pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
+            } elseif {[get_property $pin direction] eq "input"} {
+                lappend inputs [get_full_name $pin]
             }
         }
         set slack [get_property $path slack]
-        puts $handle [list $slack [get_full_name [get_property $path endpoint]] $pins]
+        puts $handle [list $slack [get_full_name [get_property $path endpoint]] $outputs $inputs]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
         incr count
     }
     close $handle
-    puts "eco_shift: $count shift-mode hold paths under $eco_hold_margin ps"
+    puts "eco_session: $mode $corner, $count hold paths under $eco_hold_margin ps[expr {$count ? ", worst $worst ps" : ""}]"
     exit
 }
 
@@ -480,42 +500,149 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $buffer_swaps data-path buffers taken one Vt slower and $delay_swaps changed to delay buffers for functional hold"
 
-# Shift-mode hold paths under the margin, timed in a session of their own
-# on the database as the ECO found it, take the same swaps, the Vt swaps
-# and a delay buffer together, since that session is not timed again.
-# Those swaps only slow buffers, which delays no clock, shift mode has a
-# 10 ns period, and each keeps 60 ps of functional setup at its output.
-set ::env(ECO_SHIFT_SPEF) $stage_dir/reports/eco_before.spef
-set shift_paths {}
-foreach corner {slow fast} {
-    set ::env(ECO_SHIFT_CORNER) $corner
-    set ::env(ECO_SHIFT_PATHS) $stage_dir/reports/eco_shift_paths_$corner.txt
-    exec openroad -no_init -no_splash -threads 4 -exit flow/eco.tcl > $stage_dir/logs/eco_shift_$corner.log 2>@1
-    puts [string trim [exec grep {^eco_shift} $stage_dir/logs/eco_shift_$corner.log]]
-    set handle [open $::env(ECO_SHIFT_PATHS)]
-    set shift_paths [concat $shift_paths [split [read -nonewline $handle] "\n"]]
-    close $handle
-}
-unset ::env(ECO_SHIFT_PATHS) ::env(ECO_SHIFT_CORNER)
-set shift_swaps {}
-foreach line $shift_paths {
-    lassign $line slack endpoint pins
-    set shift_swaps [dict merge $shift_swaps [hold_swaps_for $pins $wires_detached 1]]
-}
-set shift_vt 0
-set shift_delay 0
-dict for {inst master} $shift_swaps {
-    if {[get_property [get_cells $inst] ref_name] eq $master} {
-        continue
+# Hold as sign-off times it: the database as the repair has left it is
+# written to the stage folder, timed in a session for each mode and corner
+# (the sessions above, four at a time), and each path under the margin
+# takes the swaps of hold_swaps_for, the Vt swaps and a delay buffer
+# together. Those swaps only slow buffers on data paths, which delays no
+# clock; shift mode has a 10 ns period, and each swap keeps 60 ps of
+# functional setup at its output. A path that no swap can slow any more
+# gets a hold buffer (HOLD_CELL) in front of one input pin along it, the
+# nearest to the endpoint whose setup slack keeps 100 ps, 60 ps and the
+# buffer's delay at SS with room to spare; the new cells and the nets that
+# they cut are routed by the next stage (eco_route.tcl). The sessions
+# read the parasitics extracted before the round, which hold no wires for
+# the new nets and no longer match the nets that a hold buffer cut; their
+# delays then read short, so the next round's hold on those paths reads
+# worse than it will be. The serializer outputs are left to the next
+# step, which matches them one corner at a time.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_setup_keep 100.0
+set ::env(ECO_SESSION_SPEF) $stage_dir/reports/eco_before.spef
+set ::env(ECO_SESSION_DB) $stage_dir/reports/eco_session.odb
+
+# The hold paths under the margin in every mode and corner, as lines of
+# the sessions, for round ROUND
+proc signoff_hold_paths {round} {
+    global stage_dir
+    write_db $::env(ECO_SESSION_DB)
+    set script "pids=\"\"\n"
+    set files {}
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            set paths $stage_dir/reports/eco_paths_${round}_${mode}_$corner.txt
+            set log $stage_dir/logs/eco_session_${round}_${mode}_$corner.log
+            file delete $paths
+            append script "ECO_SESSION_MODE=$mode ECO_SESSION_CORNER=$corner ECO_SESSION_PATHS=$paths\
+                openroad -no_init -no_splash -threads 3 -exit flow/eco.tcl > $log 2>&1 &\n"
+            append script "pids=\"\$pids \$!\"\n"
+            lappend files $paths $log
+        }
     }
-    if {[string match HB2xp67* $master]} {
-        incr shift_delay
-    } else {
-        incr shift_vt
+    append script "status=0\nfor pid in \$pids; do wait \$pid || status=1; done\nexit \$status\n"
+    if {[catch {exec bash -c $script} message]} {
+        error "eco: a hold session of round $round failed ($message), see $stage_dir/logs"
     }
-    replace_cell $inst $master
+    set lines {}
+    foreach {paths log} $files {
+        set summary [exec grep {^eco_session: .* hold paths under} $log]
+        puts "eco: round $round, [string range [string trim $summary] 13 end]"
+        set handle [open $paths]
+        foreach line [split [read -nonewline $handle] "\n"] {
+            if {[llength $line] != 4} {
+                error "eco: unparsed line in $paths: $line"
+            }
+            if {![string match {ser_data\[*} [lindex $line 1]]} {
+                lappend lines $line
+            }
+        }
+        close $handle
+    }
+    return $lines
 }
-puts "eco: [llength $shift_paths] shift-mode hold paths under $eco_hold_margin ps, $shift_vt buffers taken one Vt slower and $shift_delay changed to delay buffers"
+
+# The input pin along a path (INPUTS, from the startpoint on) in front of
+# which a hold buffer goes: the nearest to the endpoint whose setup slack
+# keeps HOLD_SETUP_KEEP, driven by a cell, and not on a clock net
+proc hold_buffer_pin {inputs} {
+    global hold_setup_keep
+    foreach name [lreverse $inputs] {
+        set pin [get_pins $name]
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack < $hold_setup_keep} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        return $name
+    }
+    return ""
+}
+
+set session_vt 0
+set session_delay 0
+set hold_buffers {}
+set hold_rounds 4
+for {set round 0} {$round <= $hold_rounds} {incr round} {
+    set lines [signoff_hold_paths $round]
+    if {![llength $lines] || $round == $hold_rounds} {
+        break
+    }
+    set swaps {}
+    set bare {}
+    foreach line $lines {
+        lassign $line slack endpoint outputs inputs
+        set found {}
+        dict for {inst master} [hold_swaps_for $outputs $wires_detached 1] {
+            if {[get_property [get_cells $inst] ref_name] ne $master} {
+                dict set found $inst $master
+            }
+        }
+        if {[dict size $found]} {
+            set swaps [dict merge $swaps $found]
+        } else {
+            lappend bare $line
+        }
+    }
+    dict for {inst master} $swaps {
+        if {[string match HB2xp67* $master]} {
+            incr session_delay
+        } else {
+            incr session_vt
+        }
+        replace_cell $inst $master
+    }
+    set buffered {}
+    foreach line $bare {
+        lassign $line slack endpoint outputs inputs
+        set name [hold_buffer_pin $inputs]
+        if {$name eq ""} {
+            puts "eco: no pin takes a hold buffer on the path to $endpoint ($slack ps)"
+            continue
+        }
+        if {[dict exists $buffered $name]} {
+            continue
+        }
+        dict set buffered $name 1
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        set index [llength $hold_buffers]
+        # insert_buffer makes the names unique by a suffix of its own.
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+            -buffer_cell $hold_cell -buffer_name eco_hold$index -net_name eco_hold_net$index \
+            -location [list [microns $x] [microns $y]]
+        lappend hold_buffers $name
+        puts [format "eco: hold buffer in front of %s (%s ps at %s)" $name $slack $endpoint]
+    }
+    if {![dict size $swaps] && ![dict size $buffered]} {
+        break
+    }
+}
+set left [llength $lines]
+puts "eco: hold as sign-off times it, $session_vt buffers taken one Vt slower, $session_delay changed to delay buffers, [llength $hold_buffers] hold buffers added, $left paths under $eco_hold_margin ps left"
 puts "eco: $delay_refused buffers passed over for a delay buffer, their wires not landing on its pins"
 
 # Slew: the driver of each net with a pin over 310 ps, 3% under the
@@ -574,11 +701,12 @@ for {set round 0} {$round < 3} {incr round} {
 set slew_left [llength [slew_violators]]
 puts "eco: $slew_swaps drivers taken one Vt faster for slew, $slew_left pins over 310 ps left"
 
-# New and resized cells need an incremental detailed route, which reroutes
-# the whole block at about 40 GB (run record P06). They are made only when
-# ECO_NEW_CELLS is 1, and the round is then routed by eco_route.tcl.
+# The resizer's repairs make many new and resized cells, whose incremental
+# detailed route rerouted the whole block at about 40 GB and had not
+# converged after 52 minutes (run P06's record). They run only when
+# ECO_NEW_CELLS is 1.
 set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS)}]
-puts "eco: new and resized cells [expr {$new_cells ? {allowed} : {not allowed, Vt swaps only}}]"
+puts "eco: resizer repairs [expr {$new_cells ? {run} : {not run}}]"
 if {$new_cells} {
 
 # Slew, capacitance and fanout

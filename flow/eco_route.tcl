@@ -36,6 +36,21 @@ if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
     }
     puts "eco_route: wires of $stripped nets at pins without access destroyed"
 
+    # A round that made no new cells and moved none leaves every net
+    # routed, and the database passes unchanged.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+            && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "eco_route: $unrouted signal nets to route"
+    if {$unrouted == 0} {
+        write_db $::env(OUTPUT_DB)
+        exit
+    }
+
     detailed_route \
         -output_drc           $stage_dir/reports/eco_drc.rpt \
         -drc_report_iter_step 5 \
@@ -74,9 +89,11 @@ if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
 
 # A routed block can stop the incremental route with DRT-1231 (a pin
 # without access point) on a net that the round did not touch. Each attempt
-# runs in a session of its own under the machine's routing lock, with at
-# most four threads, and the nets at the pins that it names lose their
-# wires for the next attempt.
+# runs in a session of its own under the machine's routing lock, with the
+# stage's thread count (ROUTE_THREADS), and the nets at the pins that it
+# names lose their wires for the next attempt. The router's first pass
+# covers the whole block even for a few new nets: with four threads, 10%
+# of it took 6.5 minutes on a clean build's routed database.
 set attempts 4
 file mkdir $stage_dir/reports $stage_dir/logs
 file delete $strip_file
@@ -85,7 +102,7 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log  $stage_dir/logs/eco_route_$attempt.log
     set time $stage_dir/logs/eco_route_$attempt.time
     set failed [catch {exec flock $::env(ROUTE_LOCK) /usr/bin/time -f {%e s, %M kB} -o $time \
-                           openroad -no_init -no_splash -threads 4 -exit flow/eco_route.tcl > $log 2>@1}]
+                           openroad -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit flow/eco_route.tcl > $log 2>@1}]
     set spent "no time recorded"
     if {[file exists $time] && [file size $time] > 0} {
         set spent [string trim [exec tail -n 1 $time]]
