@@ -285,8 +285,16 @@ covers it. Test names are those of the testbench runs.
        buffer where its wires fit: sign-off's slack passes in every mode and
        corner (hold +3.1 ps at FF), but one delay buffer left a first-metal
        notch marker, so the block is not signed off (run P09). The ECO's
-       wire check is tightened for the next run.
-     - sign-off slack, run P09
+       wire check is tightened for the next run. On a clean build (run
+       P10) routing then passed, and sign-off's hold at FF failed by
+       5.7 ps (func) and 6.8 ps (shift) on ``scan_in[9]``, where no
+       buffer fits a delay buffer; those paths read 20 ps and more on the
+       global routes. The ECO now times hold as sign-off does in every
+       mode and corner and adds hold buffers where in-place changes fall
+       short, routed incrementally: on run P10 sign-off's slack passes
+       (hold +2.5 ps or more) and routing passes. The full sign-off of
+       that build has not run yet.
+     - sign-off slack and routing, run P10
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on
        placement estimates, and no port buffer on the 16 ``scan_out``

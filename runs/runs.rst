@@ -24,7 +24,11 @@ commit 2f0caef, WNS and hold are those of its sign-off at commit 8d72464,
 after the ECO hold step (runs/P09_closure.rst, section 1). Run
 P09 redid P08's stages from the ECO on at commit 5f51e6c; its WNS and hold
 are sign-off's, its DRC column counts sign-off's routing markers, and
-Area is sign-off's cell area. Runs P01a and P01b were
+Area is sign-off's cell area. Run P10 is a clean checkout of commit
+8d72464 built in a folder of its own, whose stages from the ECO on were
+redone at commit 5230eab up to the final layout; its WNS, hold and DRC
+are those of sign-off's slack and routing checks alone, and its area was
+not read. Runs P01a and P01b were
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
 commit.
 
@@ -43,4 +47,5 @@ P06   a2791fa  sign-off      +3.3    0         -22.0  0         332  17,976    P
 P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P07_closure.rst
 P08   2f0caef  sign-off      +3.9    0         -0.7   0         0    18,114    P08_closure.rst
 P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P09_closure.rst
+P10   5230eab  sign-off      +0.5    0         +3.4   0         0    n/a       P10_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

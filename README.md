@@ -11,16 +11,19 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 ![Routed tgen by unit, run P08; run P09 draws the same picture](runs/P08_final.png)
 
 The block is **not signed off**. Run P09's sign-off
-(runs/P09_closure.rst) passed every check but routing: slack now passes
-in every mode and corner, with hold +3.1 ps at FF, and one first-metal
-notch marker remains at a delay buffer that the ECO stage put on a scan
-input path in place of a BUFx2. The ECO's wire check has been tightened
-for it (commit b22f8a7), and the stages from the ECO on have not yet been
-redone with it. The project's skew report, clock report, Liberty
-comparison, scan shift simulation and four-state check pass on P09's
-database. P09 carried run P08's build, made from a clean checkout, on
-from the ECO stage. The RTL is frozen (runs/rtl_freeze.rst). What still
-fails is listed in signoff/pending, each with its figure and cause.
+(runs/P09_closure.rst) passed every check but routing, on a build that
+carried run P08's database on from the ECO stage. Run P10
+(runs/P10_closure.rst) is a clean build made in a folder of its own. Its
+ECO now times hold in every mode and corner as sign-off does, and adds
+hold buffers where in-place changes cannot slow a path, which the
+incremental detailed route then routes. On P10's final database
+sign-off's slack and routing checks pass (setup +0.5 ps at SS, hold
++2.5 ps or more in every mode and corner, 0 routing markers); the full
+sign-off, the views, the record and the project's reports were not yet
+run on it. The project's skew report, clock report, Liberty comparison,
+scan shift simulation and four-state check pass on P09's database. The
+RTL is frozen (runs/rtl_freeze.rst). What still fails is listed in
+signoff/pending, each with its figure and cause.
 
 ## Targets and results
 
@@ -67,17 +70,15 @@ On run P09, sign-off passes every check but routing, and the skew and
 clock reports, the Liberty comparison with its self-test, the scan shift
 simulation, the SLVT share and the four-state check pass.
 
-Open: sign-off's routing check (one marker, above) and the record, which
-is written from a passing sign-off run, both in signoff/pending; then
-`make signoff` to its end on a clean checkout of the current flow, and
-release 1.0 (its release run, `signoff run signoff/tgen.toml --release`
-on a clean checkout of the release commit). A clean clone of
-commit 8d72464 built in another folder has reached the detailed route
-with slightly different global and detailed routes from P08's (1,312,594
-against 1,313,614 vias, 0 violations; runs/P09_closure.rst, section 7),
-so a release run gives figures of its own. On that build, with the
-tightened ECO, sign-off's slack failed by 6 ps of hold at FF on
-`scan_in[9]` in both modes, where no buffer could take a delay buffer.
+Open: the full sign-off of run P10's clean build, with its views
+committed first (`make views-commit`), `make signoff
+SIGNOFF_FLAGS=--record` to SIGNOFF PASS and the record (pending row
+`tgen:record`); then release 1.0 (its release run, `signoff run
+signoff/tgen.toml --release` on a clean checkout of the release commit).
+The clean build differs from P08's from the shift-mode hold repair on
+(runs/P09_closure.rst, section 7), so its figures are its own. Its
+incremental detailed route took three attempts: two stopped with
+DRT-1231 on untouched scan-enable pins (runs/P10_closure.rst, section 3).
 The integration notes' generated pin map, memory and output-timing
 includes carry run P09's figures; some of their other figures still come
 from runs P05 and P07. Two pulses a clock (4-tick trains) need
@@ -103,12 +104,15 @@ sign-off:
     make signoff THREADS=10 SIGNOFF_CORES=8
 
 It runs `signoff run signoff/tgen.toml` beside the project's own scripts
-and fails if either fails. It took about three hours on run P07's
+and fails if either fails; `SIGNOFF_FLAGS=--record` or `--release` is
+passed to the sign-off command. It took about three hours on run P07's
 machine, and on run P08's, of the same kind, the stages to the views took
 about five, of which detailed routing 2.5. Detailed routing
 peaked at 31.8 GB in run P07 and 32.2 GB in P08, and its stage stops at once, saying what it
 needs, when less than 40 GB of memory and swap together are free, which a
 machine with 48 GB of memory gives without swap.
+In run P10 the ECO's incremental route of two hold buffers took 3.6
+hours, in three attempts of up to 1.8 hours each (runs/P10_closure.rst).
 Each stage writes its database under build/tgen/ and is redone only when
 the content of its inputs changes.
 
