@@ -104,6 +104,12 @@ even for a few new nets.
   second pass); the fourth pass left 12, and the seventh none.
   Antenna check: 0 violations.
 
+The stage's own log and the log of attempt 1 were overwritten afterwards,
+when a report target started with another thread count asked for the
+stage again and was stopped within a minute; the database and the logs of
+attempts 2 and 3 are as the stage left them, and the figures above were
+read before.
+
 4 Hold on the global routes
 ===========================
 
@@ -170,11 +176,26 @@ mode shift; ``scan_in[9]`` is no longer among the worst paths.
 The matching step kept each lane group's predicted margins at 3.1 to
 3.8 ps (SS) and 4.3 to 4.6 ps (FF) with 12 swaps, as in P09.
 
-6 Not done
+6 Views and reports
+===================
+
+After those checks, ``make -j3 views THREADS=10`` built this run's views
+(constraints 432 s; timing 607 s at SS and 584 s at FF, 1,388
+clock-to-output tables measured at 7 loads each), and ``make
+views-commit`` copied them into views/: the LEF is unchanged, and the
+Liberty models and constraint views differ from P09's, this being another
+build. ``make skew-report clock-report THREADS=10`` passed at SS and FF
+(runs/P10_skew_report.txt, runs/P10_clock_report.txt): data bits of each
+lane group at -11.7 to -8.1 ps from their forwarded clock at SS,
+forwarded clocks within 18.4 ps, transitions up to 14.3 ps; clk_core
+insertion up to 326.4 ps (SS) and 222.0 ps (FF), skew 69.0 ps (SS) and
+54.9 ps (FF).
+
+7 Not done
 ==========
 
-* The full sign-off, the views, the skew and clock reports, the scan
-  shift simulation and the pictures were not made from this run: the
-  chain was stopped after the final layout, and the
-  flow's final reports were stopped with it.
+* The full sign-off, the Liberty comparison, the scan shift simulation,
+  the four-state check and the pictures were not run on this build, and
+  the flow's final reports were stopped with the chain after the final
+  layout.
 * The record was not written, since no full sign-off ran.

@@ -19,9 +19,11 @@ hold buffers where in-place changes cannot slow a path, which the
 incremental detailed route then routes. On P10's final database
 sign-off's slack and routing checks pass (setup +0.5 ps at SS, hold
 +2.5 ps or more in every mode and corner, 0 routing markers); the full
-sign-off, the views, the record and the project's reports were not yet
-run on it. The project's skew report, clock report, Liberty comparison,
-scan shift simulation and four-state check pass on P09's database. The
+sign-off, the record, the Liberty comparison and the scan shift
+simulation were not yet run on it; its views are committed in views/,
+and the project's skew and clock reports pass on it. The Liberty
+comparison, scan shift simulation and four-state check pass on P09's
+database. The
 RTL is frozen (runs/rtl_freeze.rst). What still fails is listed in
 signoff/pending, each with its figure and cause.
 
@@ -70,8 +72,7 @@ On run P09, sign-off passes every check but routing, and the skew and
 clock reports, the Liberty comparison with its self-test, the scan shift
 simulation, the SLVT share and the four-state check pass.
 
-Open: the full sign-off of run P10's clean build, with its views
-committed first (`make views-commit`), `make signoff
+Open: the full sign-off of run P10's clean build, `make signoff
 SIGNOFF_FLAGS=--record` to SIGNOFF PASS and the record (pending row
 `tgen:record`); then release 1.0 (its release run, `signoff run
 signoff/tgen.toml --release` on a clean checkout of the release commit).
