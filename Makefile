@@ -245,7 +245,8 @@ MUTANT_CASES := tests/cases/mutants
 # Proofs of the surviving sign-off mutants, 2 to 5 minutes
 mutant-equiv:
 	python3 scripts/mutant_equiv.py --jobs 3 --work $(BUILD)/mutant_equiv \
-	  $(MUTANT_CASES)/config_path_read_issued_*.toml $(MUTANT_CASES)/channel_ignores_idle_data.toml
+	  $(MUTANT_CASES)/config_path_read_issued_*.toml $(MUTANT_CASES)/channel_ignores_idle_data.toml \
+	  $(MUTANT_CASES)/desc_bank_cfg_wait_*.toml
 
 # Every self-test case must be found not equivalent, about 10 s
 mutant-equiv-selftest:

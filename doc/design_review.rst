@@ -292,9 +292,9 @@ covers it. Test names are those of the testbench runs.
        global routes. The ECO now times hold as sign-off does in every
        mode and corner and adds hold buffers where in-place changes fall
        short, routed incrementally: on run P10 sign-off's slack passes
-       (hold +2.5 ps or more) and routing passes. The full sign-off of
-       that build has not run yet.
-     - sign-off slack and routing, run P10
+       (hold +2.5 ps or more) and routing passes, and its full sign-off
+       passes every check but the record's emptied pending row.
+     - full sign-off, run P10 (closed)
    * - C5
      - Slew up to 381 ps on 62 pins at SS (limit 320) on buffers sized on
        placement estimates, and no port buffer on the 16 ``scan_out``

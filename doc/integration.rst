@@ -18,13 +18,12 @@ that each carry a forwarded clock. Its ports and behaviour are specified
 in Cowfish-TGEN interface. The block is placed flat with its memories
 inside it, and the chip sees it only through the views of section 12.
 
-The generated pin map, memory placement and output-timing tables, the
-scan chains, the insertion delays, the power and the IR drop come from
-run P07, the last
-complete build of the block; the other figures in these notes come from
-run P05, and each one names its run. Neither run is
-signed off, so the figures describe a working database and not a released
-one. They are regenerated from the release run before hand-off.
+Every figure in these notes comes from run P10, the build of release 1.0,
+unless it names another run: the generated pin map, memory placement and
+output-timing tables, the insertion delays, the scan chains, the power,
+the IR drop and the model comparison. Run P10 was built from a clean
+checkout in a folder of its own, and its database is the one that the
+release run signs off (Cowfish-TGEN release note, section 1).
 
 2 Pins and memories
 ===================
@@ -101,16 +100,17 @@ to the block's pins. No functional clock may be asynchronous to another.
 
 The chip balances its own registers on the block's port paths against the
 insertion delay inside the block. The latencies from each clock pin to the
-block's registers in run P07, from its clock report, are listed below (ps,
-nominal delays, with the pins driven by ``BUFx4_ASAP7_75t_L``).
+block's registers in run P10, from its clock report
+(``make clock-report``), are listed below (ps, nominal delays, with the
+pins driven by ``BUFx4_ASAP7_75t_L``).
 
 =====================  =====  ======  =======  ======  ======  =======  ======
 Sinks                  Count  SS min  SS mean  SS max  FF min  FF mean  FF max
 =====================  =====  ======  =======  ======  ======  =======  ======
-clk_core flops, late   18830  263.2   294.8    329.4   177.5   196.3    225.0
-clk_core flops, early  18830  242.7   272.5    308.9   166.4   183.3    212.8
-clk_core memories      12     272.6   280.2    283.3   181.0   185.8    193.8
-clk_cfg flops, late    198    309.9   323.3    330.4   176.7   184.5    188.0
+clk_core flops, late   18830  257.4   294.9    326.4   167.1   196.6    222.0
+clk_core flops, early  18830  238.8   272.6    305.8   156.6   183.5    209.9
+clk_core memories      12     272.4   280.4    284.9   180.2   185.9    195.7
+clk_cfg flops, late    198    310.1   324.3    332.0   176.9   185.2    189.1
 =====================  =====  ======  =======  ======  ======  =======  ======
 
 The port budgets of section 4 count from the mean arrival at the block's
@@ -279,10 +279,11 @@ each pin with no more.
 
 OCV is not in these figures. It is judged by sign-off timing of
 ``ser_data`` against the forwarded clocks, with 5% derates, 27 ps of setup
-and 8 ps of hold uncertainty. In run P07 that check passes at SS, TT and
-FF: the worst output setup and hold slack of a group is 3.2 to 4.3 ps at
-SS and 4.3 ps (setup) and 17.9 ps (hold) at FF, from the matching step's
-report on the final database (run P05 missed output hold by up to 68.8 ps
+and 8 ps of hold uncertainty. In run P10 that check passes at SS, TT and
+FF. The matching step's report on the final database, timed as sign-off
+times it, gives each group a worst output setup slack of 3.8 to 4.4 ps
+and hold slack of 3.1 to 3.8 ps at SS, and 4.3 to 4.6 ps of setup and
+17.8 to 18.2 ps of hold at FF (run P05 missed output hold by up to 68.8 ps
 at SS). With 5%
 derates each skew grows by 5% of the unshared latency of the data path and
 5% of that of the clock path, as derived in Cowfish-TGEN specification,
@@ -300,10 +301,13 @@ The flip-flops on the ``clk_cfg`` tree are walked as one run, so a chain
 changes clock tree at most once. The memories are not in the chains.
 
 The scan flip-flops (``SDFH``) have an inverted output only, so a chain
-inverts its data once for each flip-flop. The chains of run P07, as
+inverts its data once for each flip-flop. The chains of run P10, as
 traced from the final netlist by ``make scan-shift``, are listed below.
-The stitching follows placement, so the lengths can move between runs
-(run P05 had chain 2 at 1,190 flip-flops and chain 13 at 1,189).
+That target shifts a pattern through every chain of the final netlist in
+simulation at 100 MHz and compares what leaves each ``scan_out`` pin; on
+run P10 all 16 chains pass (Cowfish-TGEN test plan, section 3.5). The
+stitching follows placement, so the lengths can move between runs (run
+P05 had chain 2 at 1,190 flip-flops and chain 13 at 1,189).
 
 ==========================================  ==========  ==============
 Chains                                      Flip-flops  Data at output
@@ -337,7 +341,7 @@ in the abstract. The block routes signals on M1 to M7 and carries power
 only on M8 and M9, so the chip may strap onto the mesh anywhere over the
 block but must route no signal across it.
 
-The power of run P07 on the testbench's sustained workload, at the
+The power of run P10 on the testbench's sustained workload, at the
 typical corner (0.70 V), as sign-off's power check reads it, is listed
 below. The memories' share comes from their typical-only models and is an
 estimate.
@@ -354,10 +358,10 @@ Leakage                 1.8
 Static drop inside the block is limited to 3% per rail from its M9 pins.
 It is computed with each of the eight descriptor banks at 1.5 mW and each
 of the four FIFO memories at 1.2 mW, 16.8 mW in all, and with the cells at
-the workload's power. Run P07 gave 1.28% (8.95 mV) on VDD and 1.47%
+the workload's power. Run P10 gave 1.28% (8.95 mV) on VDD and 1.47%
 (10.3 mV) on VSS, with ideal supplies on the 22 M9 straps of each net
-(run P05: 1.28% and 1.32%). Run P07 joins the M1 and M2 rails by one V1
-cut every 0.54 um, where run P05 had one every 36 nm.
+(run P05: 1.28% and 1.32%). From run P07 on the grid joins the M1 and M2
+rails by one V1 cut every 0.54 um, where run P05 had one every 36 nm.
 The chip grid's own drop to those straps adds to it, so the chip's budget
 must leave room for both.
 
@@ -456,7 +460,9 @@ A clean clone built in another folder gave P08's databases byte for byte
 through the repair after the clock tree, and different ones from the
 shift-mode hold repair on (run P09's record, section 7). Views rebuilt
 from a clean checkout therefore need not equal the committed ones, and a
-release commits the views of its own build. The netlists and the SPEF are not committed.
+release commits the views of its own build: those in ``views/`` are run
+P10's, the build of release 1.0. The netlists and the SPEF are not
+committed.
 
 The two corners of the views are those of sign-off, given in the table
 below.
@@ -629,14 +635,14 @@ block's files in two ways.
   ``-reference_pin``, chosen at SS and FF together, and every clock is
   propagated.
 
-The reference registers of run P05 are listed below.
+The reference registers of run P10's views are listed below.
 
 ==========  ==========================================================
 Clock       Reference register clock pin
 ==========  ==========================================================
-clk_core    ``g_channel[27].u_channel.pulse_first_period[4]$_DFFE_PP_/CLK``
-clk_cfg     ``u_axi_slave.aw_address[12]$_DFFE_PP_/CLK``
-scan_clk    ``u_timebase_lane_2/count[19]$_SDFF_PP0_/CLK``
+clk_core    ``u_intake.write_record[81]$_DFF_P_/CLK``
+clk_cfg     ``u_axi_slave.axi_rdata[4]$_SDFFE_PP0P_/CLK``
+scan_clk    ``u_timebase_lane_2/count[35]$_SDFF_PP0_/CLK``
 ==========  ==========================================================
 
 Sign-off itself reads the block's files and picks the register at each
@@ -663,7 +669,7 @@ setup arc removed from the late model and one clock-to-output arc made
 20 ps late in both, which must add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
 ``test_mode`` and the unused ``axi_wstrb`` inputs are left out.
 
-The largest differences on the P09 database are listed below (ps). A
+The largest differences on the P10 database are listed below (ps). A
 positive figure means that the model makes the path look better than
 flat timing does.
 
@@ -684,12 +690,12 @@ flat timing does.
      - +0.0
      -
    * - Output late arrival
-     - -0.9 to +0.2
+     - -1.0 to +0.2
      - -0.5 to +0.1
-     - ``axi_rdata[0]`` rise; ``ev_credit[3]`` (SS) and ``ev_credit[1]``
+     - ``axi_rdata[0]`` rise; ``ev_credit[0]`` (SS) and ``axi_rdata[17]``
        (FF) fall
    * - Output early arrival
-     - -0.2 to +0.9
+     - -0.2 to +1.0
      - -0.1 to +0.5
      - ``axi_rdata[0]`` rise
    * - ``ser_data`` to ``fwd_clk`` skew, late
@@ -701,11 +707,12 @@ flat timing does.
      - +0.0
      -
 
-``make liberty-compare`` on run P09's views compared 3,280 figures at each
+``make liberty-compare`` on run P10's views compared 3,280 figures at each
 corner.
 
 Both corners pass with no path missing and no figure beyond 1 ps. The
-remaining output differences, at most 0.9 ps, were not traced; flat
+remaining output differences, at most 1.0 ps at SS on ``axi_rdata[0]``
+(within the tolerance), were not traced; flat
 timing takes the chip's 5 fF plus the pin capacitance exactly, while the
 model interpolates between the loads of its index, which lie a factor of
 two apart, and that interpolation can account for them. Earlier models

@@ -14,10 +14,21 @@ status, the figures of the run that made it and how to rebuild it are in
 the project's README. This note lists what the release delivers and its
 known limits.
 
-The release is made by ``signoff run signoff/tgen.toml --release`` on a
-clean checkout of the release commit, after ``make signoff`` has built
-every stage there. That run has not been made yet, and this note is not
-yet a release: the block is not signed off.
+The release's database is run P10: a clean checkout of commit 8d72464
+built in a folder of its own up to the detailed route, with its stages
+from the ECO on redone at commit 5230eab, all at ``THREADS=10``. Its full
+sign-off at commit 5766a9e passed every check but the record, whose
+pending row had nothing left to excuse; the row is removed and the record
+(runs/signoff.csv) is committed from that run.
+
+The release run is ``make signoff THREADS=10 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit, tagged
+``v1.0``, in run P10's build folder. Make redoes a stage only when the
+content of its inputs changes, and no stage input differs between the
+commits above and the release commit, so the release run builds nothing
+again and signs off P10's database with ``signoff run signoff/tgen.toml
+--release`` beside the project's scripts. Its record is
+runs/release_1.0.rst.
 
 2 Views
 =======
@@ -94,8 +105,9 @@ and 14) is committed with each run record in ``runs/``.
 * Size. The first estimate was about 50,000 instances. At
   ``PENDING_EDGES`` = 2 the block has 119,063 cells after synthesis
   (run S01), mostly flip-flops, each with an inverter and an enable gate
-  in ASAP7. The placed and routed figures are in the README's target
-  table.
+  in ASAP7. The final layout of run P10 holds 124,166 placed cells with
+  18,110 um2 of standard-cell area, and sign-off reads a utilization of
+  57.8%; the other figures are in the README's target table.
 
 3.2 Verification
 ----------------
@@ -118,10 +130,14 @@ Mutant survivors of sign-off's mutant check (Cowfish-TGEN test plan,
 section 7):
 
 * ``tgen_clock_mux.sv:16``, clock mux select stuck at functional: caught
-  by the test-mode case of ``test=registers``.
+  by the test-mode case of ``test=registers``, which caught it in the
+  record run's draw.
 * ``tgen_desc_bank.sv:94`` and ``:102``, ``read_issued`` terms stuck at 1:
   proved equivalent at every output of ``tgen`` by ``make mutant-equiv``,
   from a start of zeros; a random power-up state was not proved.
+* ``tgen_desc_bank.sv:41``, ``cfg_wait[0]`` stuck at 0 in the grant's
+  compare with 4: proved equivalent at every output of the bank, with its
+  inputs free, by ``make mutant-equiv``, from a start of zeros.
 * ``tgen_channel.sv:678``, ``rise_close`` offset term stuck at 0
   (mutant 108): open. It differs only for trains of period 8 to 15 ticks,
   outside the rate limit of ``PENDING_EDGES`` = 2, so no run of the bench
@@ -142,3 +158,22 @@ combinational arcs from ``test_mode`` to ``fwd_clk`` keep the tables that
 they carry no transition while the chip holds ``test_mode`` at 0. How far the models follow flat timing
 of the block, and the margins that a chip should leave on the block's
 ports, are given in Cowfish-TGEN integration notes, section 13.
+
+3.4 Margins and rebuilds
+------------------------
+
+* Setup at SS has +0.5 ps of margin in mode ``func``, on
+  ``g_channel[23].u_channel.queue_due[0]`` to ``pulse_first_period[23]``,
+  and hold has +2.5 ps at least in every mode and corner (run P10's
+  sign-off).
+* The routers' results depend on the thread count and, from the
+  shift-mode hold repair on, differed between two clean builds of one
+  commit in different folders (Cowfish-TGEN integration notes, section
+  12). A rebuild of ``v1.0`` elsewhere therefore need not give run P10's
+  database: its timing figures can move by a few ps, and sign-off's
+  rebuilt check can then find its Liberty models beyond the tolerance of
+  the committed views. The released views are those of run P10, and the
+  release run signs off that database.
+* The incremental route of the ECO took three attempts on run P10; two
+  stopped with DRT-1231 on scan-enable pins that the ECO had not touched,
+  and the cause was not traced (runs/P10_closure.rst, section 3).

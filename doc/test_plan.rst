@@ -204,6 +204,32 @@ the clocks had only paused. A clock multiplexer that keeps the functional
 clock in test mode changes ``ser_data`` and the AXI4-Lite outputs in that
 stretch.
 
+3.5 Scan shift on the release netlist
+-------------------------------------
+
+``make scan-shift`` traces the 16 chains of the final netlist
+(``build/tgen/final/6_final.v``) from each ``scan_in`` pin through the
+SI pins to its ``scan_out`` pin with ``tb/scan_chains.tcl``, and then
+simulates that netlist in Icarus Verilog with the kit's cell models and
+the memories' simulation models. With ``test_mode`` and ``scan_en`` high
+and ``scan_clk`` at 100 MHz, ``tb/scan_shift_tb.sv`` drives random bits
+into every chain at once for the longest chain's length plus 256 shifts.
+From the shift that fills a chain on, it compares that chain's
+``scan_out`` pin after each shift with the bit driven the traced length
+of shifts before, inverted where the chain inverts, so that each chain
+has 257 or 258 bits compared. A chain with a wrong or unknown bit, or
+none traced, fails. ``make scan-shift-selftest`` swaps the SI pins of two flip-flops of
+chain 5 in a copy of the netlist, and chain 5 must then fail alone.
+
+On run P10's final netlist, the netlist of release 1.0, both ran inside
+``make signoff``: all 16 chains passed in 1,446 shifts (12 chains of
+1,189 flip-flops with the data inverted at the output, and chains 6, 7, 8
+and 13 of 1,190 flip-flops with it not inverted), and the self-test's
+broken chain 5 failed alone with 120 of 258 bits wrong. The chain lengths
+and their order are given in Cowfish-TGEN integration notes, section 9.
+The simulation has no cell delays, so shift timing rests on sign-off's
+timing of mode ``shift``.
+
 4 Self-tests
 ============
 
@@ -278,13 +304,19 @@ clock after the reset.
 7 Mutant survivors
 ==================
 
-Sign-off's mutant check was run with the testbench of this plan. It caught
-29 of 30 mutants over all modules (1 proved equivalent by sign-off, 1 set
-aside) and 18 of 20 in control logic, and sign-off's coverage check
-reached all 525 lines and all 234 branches. Each survivor of that draw is
-answered as listed below. ``make mutant-equiv`` runs the proofs (section
-7.1) and ``make mutant-equiv-selftest`` shows that the script finds three
-mutants that do differ at the outputs not equivalent.
+Sign-off's mutant check was run with the testbench of this plan. In the
+record run of run P10 (``make signoff SIGNOFF_FLAGS=--record``) it caught
+28 of 30 mutants over all modules and 18 of 20 in control logic, after
+setting aside 8 by its own rule (a change to a memory's idle pins, unused
+reads, the order of words or scan mode) and drawing others in their
+place. An earlier draw caught 29 of 30 and had no survivor at
+``tgen_desc_bank.sv:41``. Sign-off's coverage check reached all 525 lines
+and all 234 branches. Each survivor is answered as listed below, with the
+clock-mux mutant that survived earlier draws; in this draw the
+``test=registers`` run caught it (mutant 10).
+``make mutant-equiv`` runs the proofs (section 7.1) and ``make
+mutant-equiv-selftest`` shows that the script finds four mutants that do
+differ at the outputs not equivalent.
 
 =============================  ===================================  ====================================================
 Place                          Change                               Answer
@@ -294,6 +326,11 @@ Place                          Change                               Answer
                                                                     ``make mutant-equiv`` (cases
                                                                     ``config_path_read_issued_stuck_high`` and
                                                                     ``channel_ignores_idle_data``)
+``tgen_desc_bank.sv:41``       ``cfg_wait[0]`` stuck at 0 in the    proved equivalent at every output of the bank, with
+                               grant's compare with 4               all its inputs free, by ``make mutant-equiv`` (case
+                                                                    ``desc_bank_cfg_wait_compare_bit0_low``): the grant
+                                                                    made at a count of 4 clears the count, so it never
+                                                                    reaches 5, the only value the mutant adds
 ``tgen_desc_bank.sv:102``      read enable term stuck at 1          proved equivalent at every output of ``tgen`` by
                                                                     ``make mutant-equiv`` (cases
                                                                     ``config_path_read_issued_next_high`` and
@@ -372,7 +409,7 @@ machine, and the second run was made on a loaded machine.
 7.2 Self-test
 -------------
 
-The self-test runs the same script on three cases that are not equivalent.
+The self-test runs the same script on four cases that are not equivalent.
 Each must be reported as not equivalent, with a trace, and the script must
 exit with status 1. ``make mutant-equiv-selftest`` takes about 5 s.
 
@@ -391,11 +428,18 @@ exit with status 1. ``make mutant-equiv-selftest`` takes about 5 s.
    * - ``selftest_channel_uses_idle_data``
      - a channel that stores a free word in place of ``desc_data`` differs
        in its descriptor buffer
+   * - ``selftest_cfg_wait_compare_three``
+     - a bank whose configuration grant comes after three waiting clocks
+       instead of four differs at ``fetch_grant`` and the memory address,
+       with the harness of case ``desc_bank_cfg_wait_compare_bit0_low``
 
 7.3 Limits of the proofs
 ------------------------
 
-The proofs start from zeros. From a random power-up state the registers
+The proofs start from zeros. The count ``cfg_wait`` is cleared by reset,
+and from a random power-up state without reset it could start at 5,
+where the mutant at ``tgen_desc_bank.sv:41`` grants and the RTL does not.
+From a random power-up state the registers
 without reset (``read_data`` and the RAM output register) may differ
 before the first read, and that case was not proved. The RAM proof model
 restates the output register rule of the macro model, so it must follow

@@ -191,11 +191,82 @@ forwarded clocks within 18.4 ps, transitions up to 14.3 ps; clk_core
 insertion up to 326.4 ps (SS) and 222.0 ps (FF), skew 69.0 ps (SS) and
 54.9 ps (FF).
 
-7 Not done
+7 Full sign-off and record
+==========================
+
+At commit 5766a9e, a checkout of that commit in the same folder ran
+``make -j3 signoff THREADS=10 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record``
+(03:16 to 04:12 UTC on 2026-12-27). No stage was redone but the flow's
+final reports, which had been stopped before; every other stage's inputs
+had the same content. Sign-off ran beside the project's scripts:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 81 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  bench        17 of 17 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 226 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  coverage     3 of 3 items passed, 292 s
+   PASS  crossings    2 of 2 items passed, 321 s
+   PASS  mutants      2 of 2 items passed, 623 s
+   PASS  lvs          7 of 7 items passed, 762 s
+   PASS  macros       11 of 11 items passed, 952 s
+   PASS  gatesim      24 of 24 items passed, 1348 s
+   PASS  rtl          6 of 6 items passed, 1597 s
+   PASS  drc          3 of 3 items passed, 1614 s
+   PASS  placement    4 of 4 items passed, 1888 s
+   PASS  parasitics   3 of 3 items passed, 1916 s
+   PASS  electrical   13 of 13 items passed, 1916 s
+   PASS  slack        36 of 36 items passed, 1921 s
+   PASS  corners      11 of 11 items passed, 1921 s
+   PASS  power        4 of 4 items passed, 2105 s
+   PASS  exceptions   3 of 3 items passed, 2844 s
+   PASS  constrained  19 of 19 items passed, 2845 s
+   PASS  clocks       13 of 13 items passed, 2845 s
+   PASS  sdc          22 of 22 items passed, 2846 s
+   PASS  ir           2 of 2 items passed, 3021 s
+   PASS  routing      5 of 5 items passed, 3172 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tgen:record: remove the row
+   SIGNOFF FAIL tgen (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+
+Every check passed but the record, which failed only because its pending
+row had nothing left to excuse: the run wrote runs/signoff.csv (17
+figures), which is committed, and the row is removed. The lock check had
+nothing to compare in this folder, which has no locked limits beside it;
+CI and the release run compare them. Figures: setup +0.5 ps and hold
++2.5 ps (worst of every mode and corner), cell area 18,110 um2, 124,166
+placed cells, utilization 57.8%, wire 778,433 um, power 93.34 mW at TT on
+the sustained workload (memories 66.84 mW by their stated powers), static
+IR drop 1.28% on VDD and 1.47% (10.3 mV) on VSS, 0 DRC and 0 routing
+markers, and the committed views equal those rebuilt (LEF and SDC
+identical, 0 Liberty entries differ). The whole log's result lines are in
+runs/P10_signoff_summary.txt and the worst paths of each timing report in
+runs/P10_worst_paths.txt (``scripts/worst_paths.py``).
+
+The project's scripts all passed (runs/P10_scripts_summary.txt): the
+skew and clock reports with their self-tests, as in section 6; the SLVT
+share, 7.4% of 738,410 instances; the four-state check, 846 samples with
+no unknown, and its self-test; the scan shift simulation of all 16 chains
+of the final netlist in 1,446 shifts, with its self-test's broken chain 5
+failing alone; the Liberty comparison, 3,280 paths at each corner with
+none missing and none beyond 1 ps, and its self-test; and the pictures'
+self-test. The pictures of this build are runs/P10_placed.png,
+P10_clock.png, P10_congestion.png, P10_final.png and P10_lane.png.
+
+Sign-off's mutant check drew a survivor that earlier draws did not have,
+``tgen_desc_bank.sv:41`` (``cfg_wait[0]`` stuck at 0 in the grant's
+compare with 4). ``make mutant-equiv`` now proves it equivalent at every
+output of the bank (Cowfish-TGEN test plan, section 7).
+
+8 Not done
 ==========
 
-* The full sign-off, the Liberty comparison, the scan shift simulation,
-  the four-state check and the pictures were not run on this build, and
-  the flow's final reports were stopped with the chain after the final
-  layout.
-* The record was not written, since no full sign-off ran.
+* No stage of this build was run twice at the pinned thread count, so
+  whether the incremental route repeats exactly was not shown here.
+* The release run (``--release`` on a checkout of the release commit) is
+  recorded on its own in the release record.

@@ -26,9 +26,9 @@ P09 redid P08's stages from the ECO on at commit 5f51e6c; its WNS and hold
 are sign-off's, its DRC column counts sign-off's routing markers, and
 Area is sign-off's cell area. Run P10 is a clean checkout of commit
 8d72464 built in a folder of its own, whose stages from the ECO on were
-redone at commit 5230eab up to the final layout; its WNS, hold and DRC
-are those of sign-off's slack and routing checks alone, and its area was
-not read. Runs P01a and P01b were
+redone at commit 5230eab up to the final layout; its WNS, hold, DRC
+and area are those of its full sign-off, the record run at commit
+5766a9e, which no stage of the build redid. Runs P01a and P01b were
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
 commit.
 
@@ -47,5 +47,5 @@ P06   a2791fa  sign-off      +3.3    0         -22.0  0         332  17,976    P
 P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P07_closure.rst
 P08   2f0caef  sign-off      +3.9    0         -0.7   0         0    18,114    P08_closure.rst
 P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P09_closure.rst
-P10   5230eab  sign-off      +0.5    0         +3.4   0         0    n/a       P10_closure.rst
+P10   5230eab  sign-off      +0.5    0         +3.4   0         0    18,110    P10_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
