@@ -27,8 +27,9 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit, tagged
 content of its inputs changes, and no stage input differs between the
 commits above and the release commit, so the release run builds nothing
 again and signs off P10's database with ``signoff run signoff/tgen.toml
---release`` beside the project's scripts. Its record is
-runs/release_1.0.rst.
+--release`` beside the project's scripts. That run, at commit ab162a9
+on 2026-12-27, gave SIGNOFF PASS with 30 checks passed and every project
+script passing; its record is runs/release_1.0.rst.
 
 2 Views
 =======

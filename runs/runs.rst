@@ -28,7 +28,9 @@ Area is sign-off's cell area. Run P10 is a clean checkout of commit
 8d72464 built in a folder of its own, whose stages from the ECO on were
 redone at commit 5230eab up to the final layout; its WNS, hold, DRC
 and area are those of its full sign-off, the record run at commit
-5766a9e, which no stage of the build redid. Runs P01a and P01b were
+5766a9e, which no stage of the build redid. The release run of release
+1.0 signed off P10's database again at commit ab162a9 with SIGNOFF PASS
+(runs/release_1.0.rst). Runs P01a and P01b were
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
 commit.
 

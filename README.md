@@ -10,26 +10,24 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 
 ![Routed tgen by unit, run P10, the build of release 1.0](runs/P10_final.png)
 
-This is **release 1.0** of `tgen` (tag `v1.0`). Its database is run P10,
-a clean build made in a folder of its own (runs/P10_closure.rst). The
-full sign-off of that build (`make signoff SIGNOFF_FLAGS=--record` at
-commit 5766a9e) passed 28 checks; its only failure was the record's
-pending row, which had nothing left to excuse and is removed, with
-runs/signoff.csv committed from that run. The release run,
-`signoff run signoff/tgen.toml --release` inside `make signoff` on a
-clean checkout of the release commit, gives the verdict; its record is
-runs/release_1.0.rst. The project's skew and clock reports, Liberty
-comparison, scan shift simulation, SLVT share and four-state check pass
-on the same build. The RTL is frozen (runs/rtl_freeze.rst), and
-signoff/pending lists nothing.
+This is **release 1.0** of `tgen` (tag `v1.0`, commit ab162a9), **signed
+off: SIGNOFF PASS**. The release run, `make signoff THREADS=10
+SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release` on a clean checkout of the
+release commit, passed all 30 checks that had something to judge, with
+the project's skew and clock reports, Liberty comparison, scan shift
+simulation, SLVT share and four-state check passing beside it
+(runs/release_1.0.rst). Its database is run P10, a clean build made in a
+folder of its own (runs/P10_closure.rst); the release run redid no stage
+of it, since no stage's inputs changed. The RTL is frozen
+(runs/rtl_freeze.rst), and signoff/pending lists nothing.
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-results. Unless a row says otherwise, the figures come from run P10 and
-its sign-off (`make signoff SIGNOFF_FLAGS=--record` at commit 5766a9e,
-stages built at commits 8d72464 and 5230eab), as runs/P10_closure.rst
-records.
+results. Unless a row says otherwise, the figures come from run P10
+(stages built at commits 8d72464 and 5230eab) and its sign-off, which
+the record run at commit 5766a9e and the release run at commit ab162a9
+gave alike, as runs/P10_closure.rst and runs/release_1.0.rst record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +46,7 @@ records.
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.7 ps at SS and 0.8 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P10 |
 | SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final`) | P10 |
 | Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P10 |
-| Sign-off | SIGNOFF PASS | record run: 28 checks pass, the record failed only on its pending row, now removed; power 93.3 mW; the release run's verdict is in runs/release_1.0.rst | P10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run at commit ab162a9 (`--release`, 30 checks passed, lock and record included); power 93.3 mW | P10, release run |
 
 ## Status
 
