@@ -62,8 +62,9 @@ The project's scripts passed: skew report and clock report at SS and FF
 with their self-tests, SLVT share 7.4% of 738,410 instances, four-state
 check (846 samples) and its self-test, scan shift of all 16 chains of the
 final netlist in 1,446 shifts with its self-test, Liberty comparison of
-3,280 paths at each corner with its self-test, and the pictures'
-self-test. The release run's skew report and clock report
+3,280 paths at each corner with its self-test (its tables of
+differences by class are in runs/release_1.0_liberty_compare.txt), and
+the pictures' self-test. The release run's skew report and clock report
 (``build/tgen/report/skew_report.rpt`` and ``clock_report.rpt``) are
 byte for byte the files committed as runs/P10_skew_report.txt and
 runs/P10_clock_report.txt (compared with ``diff``).
