@@ -163,7 +163,9 @@ check-vt: $(PLACE)/3_placed.odb
 	PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl PLACED_DB=$(PLACE)/3_placed.odb \
 	  $(OPENROAD) scripts/vt_share.tcl
 
-# The floorplan case with every cell turned SLVT must fail the share.
+# The floorplan case with every cell turned SLVT must fail the share, and
+# so must the case with 40 of its 133 registers SLVT (30.1%) and 200
+# fillers, decaps, taps and tie cells, which would pass if those counted.
 check-vt-selftest: $(BUILD)/synth/platform.tcl
 	@mkdir -p $(BUILD)/check
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(SELFTEST_CASE) > $(BUILD)/check/all_slvt.def
@@ -174,6 +176,20 @@ check-vt-selftest: $(BUILD)/synth/platform.tcl
 	  echo "check-vt-selftest: an all-SLVT placement fails the share, as it must"; \
 	else \
 	  echo "check-vt-selftest: the all-SLVT placement was not caught"; exit 1; \
+	fi
+	awk 'BEGIN { kinds[0] = "FILLERxp5"; kinds[1] = "DECAPx1"; kinds[2] = "TAPCELL"; kinds[3] = "TIEHIx1" } \
+	  /^COMPONENTS/ { print "COMPONENTS 333 ;"; next } \
+	  /^ *- u_register_([0-9]|[1-3][0-9]) / { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } \
+	  /^END COMPONENTS/ { for (i = 0; i < 200; i++) \
+	    printf "    - u_physical_%d %s_ASAP7_75t_R + PLACED ( %d 5940 ) N ;\n", i, kinds[i % 4], 2160 + 54 * i } \
+	  { print }' $(SELFTEST_CASE) > $(BUILD)/check/slvt_with_fillers.def
+	@status=0; PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl PLACED_DB=$(BUILD)/check/slvt_with_fillers.def \
+	  $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/check/vt_selftest_fillers.log 2>&1 || status=$$?; \
+	grep '^vt_share\|^FAIL\|^PASS' $(BUILD)/check/vt_selftest_fillers.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL vt_share: SLVT 30.1% of 133 logic cells' $(BUILD)/check/vt_selftest_fillers.log; then \
+	  echo "check-vt-selftest: 30.1% SLVT logic among 200 physical cells fails the share, as it must"; \
+	else \
+	  echo "check-vt-selftest: fillers, decaps, taps or tie cells were counted in the base"; exit 1; \
 	fi
 
 # Four-state reset check in Icarus, and its self-test on a broken reset
