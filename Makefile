@@ -346,7 +346,7 @@ $(eval $(call openroad_step,detail_route,flow/detail_route.tcl,$(ROUTE)/5_1_glob
 # matched last.
 ECO_NEW_CELLS ?= 0
 ROUTE_LOCK    ?= $(ROUTE)/route.lock
-$(eval $(call openroad_step,eco,flow/eco.tcl,$(ROUTE)/5_2_route.odb,$(ROUTE)/5_3_1_repair.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl,ECO_NEW_CELLS=$(ECO_NEW_CELLS)))
+$(eval $(call openroad_step,eco,flow/eco.tcl,$(ROUTE)/5_2_route.odb,$(ROUTE)/5_3_1_repair.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl flow/signoff_session.tcl,ECO_NEW_CELLS=$(ECO_NEW_CELLS)))
 $(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ROUTE)/5_3_1_repair.odb,$(ROUTE)/5_3_2_routed.odb,,ROUTE_LOCK=$(ROUTE_LOCK) ROUTE_THREADS=$(THREADS)))
 $(eval $(call openroad_step,fwd_match,flow/fwd_match.tcl,$(ROUTE)/5_3_2_routed.odb,$(ROUTE)/5_3_eco.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl))
 
@@ -366,7 +366,7 @@ FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FINAL)/r
 final: $(FINAL)/6_final.gds $(FINAL_REPORTS) pictures
 
 $(eval $(call openroad_step,final,flow/final.tcl,$(ROUTE)/5_3_eco.odb,$(FINAL)/6_final.odb,$(BACKEND) flow/extraction.tcl))
-$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call openroad_step,report_$(mode)_$(corner),flow/report_final.tcl,$(FINAL)/6_final.odb,$(FINAL)/reports/$(mode)_$(corner).rpt,$(BACKEND) flow/extraction.tcl,MODE=$(mode) CORNER=$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call openroad_step,report_$(mode)_$(corner),flow/report_final.tcl,$(FINAL)/6_final.odb,$(FINAL)/reports/$(mode)_$(corner).rpt,$(BACKEND) flow/extraction.tcl flow/signoff_session.tcl,MODE=$(mode) CORNER=$(corner)))))
 
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written beside the DEF that it streams.

@@ -4,11 +4,16 @@
 
 source flow/corners.tcl
 source flow/extraction.tcl
+source flow/signoff_session.tcl
 
-# Hold margin of the ECO's swaps and delay cells. Sign-off times each mode
-# and corner in a session of its own, and the ECO's hold repair is judged
-# in sessions like those (below); every path under 3 ps there is taken.
-set eco_hold_margin 3.0
+# Margins of the ECO's swaps and delay cells. Sign-off times each mode and
+# corner in a session of its own, and the ECO's hold repair is judged in
+# sessions like those (below); every path under 6 ps there is taken. The
+# block's own aim is +3 ps of hold and +5 ps of setup at SS at sign-off,
+# so the margins leave room for the new wires and the matching step that
+# follow (run P10 ended at +2.5 ps of hold from an ECO margin of 3 ps).
+set eco_hold_margin  6.0
+set eco_setup_margin 10.0
 
 # ===========================================================================
 # Hold paths as sign-off times them, in sessions of their own
@@ -39,52 +44,11 @@ set eco_hold_margin 3.0
 # path, with its slack, its endpoint, the output pins along its data path
 # and the input pins along it after the startpoint. Each session writes
 # its library copies to a folder of its own, since they run side by side.
-proc unconditioned_copy {library folder} {
-    file mkdir $folder
-    set copy [file join $folder [file rootname [file tail $library]]]
-    if {[file extension $copy] ne ".lib"} {
-        append copy .lib
-    }
-    set input [open "|zcat -f $library"]
-    set lines [split [read $input] "\n"]
-    close $input
-    set kept {}
-    set removed 0
-    foreach line $lines {
-        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
-            incr removed
-            continue
-        }
-        lappend kept $line
-    }
-    if {!$removed} {
-        error "eco_session: no clock gate condition in $library"
-    }
-    set output [open $copy w]
-    puts -nonewline $output [join $kept "\n"]
-    close $output
-    return $copy
-}
-
 if {[info exists ::env(ECO_SESSION_PATHS)]} {
     set mode $::env(ECO_SESSION_MODE)
     set corner $::env(ECO_SESSION_CORNER)
-    set ::loaded_corners [list $corner]
-    read_db $::env(ECO_SESSION_DB)
-    define_corners $corner
-    suppress_message STA 1111
-    suppress_message STA 1140
-    suppress_message STA 1212
-    foreach library $::platform([string toupper $corner]_LIB_FILES) {
-        if {[string match *_SEQ_* [file tail $library]]} {
-            set library [unconditioned_copy $library [file join $::env(STAGE_DIR) liberty ${mode}_$corner]]
-        }
-        read_liberty -corner $corner $library
-    }
-    source $::platform(SET_RC_TCL)
-    read_layout_parasitics $::env(ECO_SESSION_SPEF)
-    set ::clock_tree_built 1
-    read_sdc constraints/tgen_$mode.sdc
+    open_signoff_session $::env(ECO_SESSION_DB) $::env(ECO_SESSION_SPEF) $mode $corner \
+        [file join $::env(STAGE_DIR) liberty ${mode}_$corner]
     report_corners "eco_session $mode"
     set handle [open $::env(ECO_SESSION_PATHS) w]
     set count 0
@@ -378,7 +342,7 @@ set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
 global_route -start_incremental
 
 # Setup by Vt swaps
-repair_timing -setup -setup_margin 0 -max_passes 1000 -sequence vt_swap \
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 1000 -sequence vt_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down
 
 # A scan input that takes its neighbour's QN has no cell between them that

@@ -4,17 +4,18 @@
 
 source flow/corners.tcl
 source flow/extraction.tcl
+source flow/signoff_session.tcl
 
 # One mode and one corner a session, since with both corners loaded a
-# generated clock's latency mixes them.
+# generated clock's latency mixes them. The mode is timed as its
+# constraints state, as sign-off times it.
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(OUTPUT_DB)
 file mkdir [file dirname $report]
 
-open_corner $::env(INPUT_DB) $corner
-read_layout_parasitics [file rootname $::env(INPUT_DB)].spef
-read_mode $mode 1
+open_signoff_session $::env(INPUT_DB) [file rootname $::env(INPUT_DB)].spef $mode $corner \
+    [file join [file dirname $report] liberty ${mode}_$corner]
 report_corners report_final
 if {$mode eq "func"} {
     report_clock_structure report_final [north_port_registers]
