@@ -458,6 +458,57 @@ liberty-compare-selftest: views
 	  grep '^liberty_compare_selftest\|^  FAIL' $(VIEWS)/compare/selftest_$$corner.log; \
 	done
 
+# Global-route estimates against extracted timing on the same netlist:
+# the flow's repair view and sign-off's view on the global routes, and
+# sign-off's view on the extracted detailed route, every endpoint of each
+# mode and corner, then the worst 200 of each check side by side
+ESTIMATE := $(BUILD)/estimate
+
+.PHONY: estimate-compare estimate-compare-selftest
+estimate-compare: $(ROUTE)/5_1_global.odb $(ROUTE)/5_2_route.odb
+	$(if $(RUN),,$(error name the run that made the databases, for example RUN=P11))
+	@mkdir -p $(ESTIMATE)/logs
+	PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl INPUT_DB=$(ROUTE)/5_2_route.odb SPEF_OUTPUT=$(ESTIMATE)/5_2_route.spef \
+	  $(OPENROAD) flow/extract_spef.tcl > $(ESTIMATE)/logs/extract.log 2>&1 || { tail -n 20 $(ESTIMATE)/logs/extract.log; exit 1; }
+	@status=0; pids=""; \
+	for mode in func shift; do \
+	  PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=flow \
+	    COMPARE_PARASITICS=global COMPARE_MODE=$$mode COMPARE_OUTPUT=$(ESTIMATE)/flow_global_$$mode.txt \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl > $(ESTIMATE)/logs/flow_global_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	  for corner in slow fast; do \
+	    PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=signoff \
+	      COMPARE_PARASITICS=global COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
+	      COMPARE_OUTPUT=$(ESTIMATE)/signoff_global_$${mode}_$$corner.txt \
+	      openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
+	      > $(ESTIMATE)/logs/signoff_global_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_2_route.odb COMPARE_VIEW=signoff \
+	      COMPARE_PARASITICS=extracted COMPARE_SPEF=$(ESTIMATE)/5_2_route.spef COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
+	      COMPARE_OUTPUT=$(ESTIMATE)/signoff_extracted_$${mode}_$$corner.txt \
+	      openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
+	      > $(ESTIMATE)/logs/signoff_extracted_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^estimate_compare' $(ESTIMATE)/logs/*.log; \
+	[ $$status -eq 0 ] || { echo "estimate-compare: a session failed, see $(ESTIMATE)/logs"; exit 1; }
+	$(PYTHON_EXE) scripts/estimate_compare.py $(ESTIMATE) --run $(RUN) > $(ESTIMATE)/estimate_compare.txt
+	@head -n 12 $(ESTIMATE)/estimate_compare.txt; tail -n 1 $(ESTIMATE)/estimate_compare.txt
+
+# A session file with an unparsed slack must stop the table.
+estimate-compare-selftest:
+	@mkdir -p $(BUILD)/check/estimate
+	@for name in flow_global_func flow_global_shift; do echo "a/D 1.0 2.0" > $(BUILD)/check/estimate/$$name.txt; done
+	@for name in signoff_global signoff_extracted; do for mode in func shift; do for corner in slow fast; do \
+	  echo "a/D 1.0 2.0" > $(BUILD)/check/estimate/$${name}_$${mode}_$$corner.txt; done; done; done
+	@echo "a/D 1.0 none" > $(BUILD)/check/estimate/signoff_extracted_func_slow.txt
+	@status=0; $(PYTHON_EXE) scripts/estimate_compare.py $(BUILD)/check/estimate --run selftest --count 1 \
+	  > $(BUILD)/check/estimate_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'unparsed slack none' $(BUILD)/check/estimate_selftest.log; then \
+	  echo "estimate-compare-selftest: an unparsed slack stops the table, as it must"; \
+	else \
+	  echo "estimate-compare-selftest: an unparsed slack was not caught"; exit 1; \
+	fi
+
 # Document includes from a run, named by RUN
 pin-map: $(FINAL)/6_final.odb
 	$(if $(RUN),,$(error name the run that made the database, for example RUN=P05))
