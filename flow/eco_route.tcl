@@ -1,130 +1,459 @@
 # ---------------------------------------------------------------------------
-# eco_route.tcl : incremental detailed route of the ECO round
+# eco_route.tcl : detailed route of the nets that the ECO left unrouted
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-set stage_dir  $::env(STAGE_DIR)
-set strip_file $stage_dir/reports/eco_access_pins.txt
+set stage_dir $::env(STAGE_DIR)
 
 # ===========================================================================
-# One attempt
+# Rule check session
 # ===========================================================================
 
-if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
-    read_db $::env(INPUT_DB)
+# Markers of the database CHECK_DB in the box of the route, written to
+# CHECK_REPORT. A fresh session reads every net as plain routing, as
+# sign-off does.
+if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
+    read_db $::env(ECO_ROUTE_CHECK_DB)
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                        -clock  $clock_bottom_layer-$signal_top_layer
-    set block [ord::get_db_block]
-
-    # Nets at pins that an earlier attempt found without access point
-    set stripped 0
-    if {[file exists $strip_file]} {
-        set file [open $strip_file]
-        foreach name [split [read -nonewline $file] "\n"] {
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} {
-                error "eco_route: no pin $name"
-            }
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr stripped
-            }
-        }
-        close $file
+    set handle [open $stage_dir/reports/eco_check_box.txt]
+    set check_box [read -nonewline $handle]
+    close $handle
+    file delete $::env(ECO_ROUTE_CHECK_REPORT)
+    drt::check_drc -output_file $::env(ECO_ROUTE_CHECK_REPORT) -box $check_box
+    if {![file exists $::env(ECO_ROUTE_CHECK_REPORT)]} {
+        error "eco_route: the rule check wrote no report"
     }
-    puts "eco_route: wires of $stripped nets at pins without access destroyed"
-
-    # A round that made no new cells and moved none leaves every net
-    # routed, and the database passes unchanged.
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
-            && [$net getWire] eq "NULL"} {
-            incr unrouted
-        }
-    }
-    puts "eco_route: $unrouted signal nets to route"
-    if {$unrouted == 0} {
-        write_db $::env(OUTPUT_DB)
-        exit
-    }
-
-    detailed_route \
-        -output_drc           $stage_dir/reports/eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -droute_end_iter      10 \
-        -verbose 1
-
-    set drc_count 0
-    if {[file exists $stage_dir/reports/eco_drc.rpt]} {
-        set report [open $stage_dir/reports/eco_drc.rpt]
-        set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "eco_route: $drc_count DRC violations"
-
-    set unwired 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
-            && [$net getWire] eq "NULL"} {
-            incr unwired
-        }
-    }
-    puts "eco_route: $unwired signal nets without wires"
-    if {$unwired > 0} {
-        error "eco_route: $unwired nets are left without wires"
-    }
-    check_antennas -report_file $stage_dir/reports/eco_antenna.rpt
-    check_placement -verbose
-
-    write_db $::env(OUTPUT_DB)
     exit
 }
 
 # ===========================================================================
-# Attempts
+# Routing session
 # ===========================================================================
 
-# A routed block can stop the incremental route with DRT-1231 (a pin
-# without access point) on a net that the round did not touch. Each attempt
-# runs in a session of its own under the machine's routing lock, with the
-# stage's thread count (ROUTE_THREADS), and the nets at the pins that it
-# names lose their wires for the next attempt. The router's first pass
-# covers the whole block even for a few new nets: with four threads, 10%
-# of it took 6.5 minutes on a clean build's routed database.
-set attempts 4
+# Routes every signal net without wires in ECO_ROUTE_INPUT and writes
+# ECO_ROUTE_OUTPUT.
+if {[info exists ::env(ECO_ROUTE_INPUT)]} {
+
+read_db $::env(ECO_ROUTE_INPUT)
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+                   -clock  $clock_bottom_layer-$signal_top_layer
+set block [ord::get_db_block]
+
+proc is_routable {net} {
+    expr {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+          && [$net getITermCount] + [$net getBTermCount] > 1}
+}
+
+# Every opcode and operand of a wire, which is its geometry exactly
+proc wire_data {wire} {
+    set data {}
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend data [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $data
+}
+
+# Nets to route and nets to hold
+
+set to_route {}
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend held $net
+    } elseif {[is_routable $net]} {
+        lappend to_route [$net getName]
+    }
+}
+puts "eco_route: [llength $to_route] signal nets to route, [llength $held] routed nets held"
+if {![llength $to_route]} {
+    write_db $::env(ECO_ROUTE_OUTPUT)
+    exit
+}
+
+# Rule check box
+#
+# The checker tiles the die in squares of seven global-routing cells and
+# runs only the tiles that meet its box. A marker near a tile edge was
+# found only by the neighbouring tile in a trial, so the box around the
+# pins and guides of the nets to route reaches one tile beyond them.
+set region ""
+foreach name $to_route {
+    set net [$block findNet $name]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    foreach guide [$net getGuides] {
+        lappend boxes [$guide getBox]
+    }
+    foreach box $boxes {
+        if {$region eq ""} {
+            set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $region x0 y0 x1 y1
+        set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+set grid_x [[$block getGCellGrid] getGridX]
+set margin [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) + [$block micronsToDbu 1.0]}]
+lassign $region x0 y0 x1 y1
+set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+file mkdir $stage_dir/reports
+set handle [open $stage_dir/reports/eco_check_box.txt w]
+puts $handle $check_box
+close $handle
+
+# Held nets
+#
+# The detailed router gives every worker that holds a routed net a maze
+# grid and a rule check, over the whole die in its first passes, and from
+# the fourth pass on reroutes such nets wherever it finds a marker. Each
+# routed net is therefore made special for the route, its wire detached
+# and its shapes copied into special wiring, which the router takes as
+# fixed shapes: workers without an unrouted net are skipped, and pin access
+# is computed only for pins of unrouted nets. The path iterator gives the
+# wire's segments and vias but not its patches (RECT), so the patches are
+# read from the opcodes: a RECT is followed by three operands, and its
+# offsets count from the last point of the path, on the path's layer.
+# The router rejects a special net with routing guides (DRT-0218), so the
+# guides of held nets are kept aside and made again afterwards.
+set rect_opcode    14
+set operand_opcode 11
+set shape [odb::dbWirePathShape]
+set path [odb::dbWirePath]
+set path_iterator [odb::dbWirePathItr]
+set decoder [odb::dbWireDecoder]
+set held_wires {}
+set held_guides {}
+set held_shapes 0
+foreach net $held {
+    set wire [$net getWire]
+    set data [wire_data $wire]
+    dict set held_wires [$net getName] [list $wire $data]
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_guides [$net getName] $guides
+    $net clearGuides
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                lassign [$box getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                set direction [expr {[$box getDX] >= [$box getDY] ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE $direction
+            }
+            incr held_shapes
+        }
+    }
+
+    set rects {}
+    foreach {opcode operand} $data {
+        if {($opcode & 0x1f) == $rect_opcode} {
+            set rect [list $operand]
+        } elseif {($opcode & 0x1f) == $operand_opcode && [info exists rect]} {
+            lappend rect $operand
+            if {[llength $rect] == 4} {
+                lappend rects $rect
+                unset rect
+            }
+        }
+    }
+    if {[llength $rects]} {
+        set index 0
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                                 $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                set layer [$decoder getLayer]
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+            } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y
+            } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+            } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+                lassign [lindex $rects $index] x0 y0 x1 y1
+                set direction [expr {$x1 - $x0 >= $y1 - $y0 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+                odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+                    [expr {$x + $x1}] [expr {$y + $y1}] NONE $direction
+                incr index
+                incr held_shapes
+            }
+        }
+        if {$index != [llength $rects]} {
+            error "eco_route: [$net getName] has [llength $rects] patches in its opcodes and $index in its path"
+        }
+    }
+
+    $wire detach
+    $net setSpecial
+}
+puts "eco_route: $held_shapes shapes of held nets copied into special wiring"
+
+# Stored pin access
+#
+# The router writes access points back for every pin at the end, and with
+# the access points that the full route stored in the database it crashed
+# there (signal 11 in dbITerm::setAccessPoint) once the held nets were
+# special. They are cleared first: the route computes them again for the
+# pins of the nets that it routes, and no later stage reads them.
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set access_indices 0
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                set access_indices [expr {max($access_indices, [llength [$mpin getPinAccess]])}]
+            }
+        }
+        for {set index 0} {$index < $access_indices} {incr index} {
+            $master clearPinAccess $index
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
+
+# Route
+file mkdir $stage_dir/reports
+set drc_report $stage_dir/reports/eco_drc.rpt
+file delete $drc_report
+detailed_route \
+    -output_drc      $drc_report \
+    -droute_end_iter 10 \
+    -verbose         1
+
+# Held nets restored
+
+set wired_held 0
+foreach net $held {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        incr wired_held
+        odb::dbWire_destroy [$net getWire]
+    }
+    lassign [dict get $held_wires [$net getName]] wire data
+    $wire attach $net
+    foreach guide [dict get $held_guides [$net getName]] {
+        lassign $guide layer via_layer box congested jumper connected
+        set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $restored setIsJumper $jumper
+        $restored setIsConnectedToTerm $connected
+    }
+}
+if {$wired_held} {
+    error "eco_route: the router wired $wired_held held nets"
+}
+
+# Checks
+
+set changed 0
+foreach net $held {
+    if {[wire_data [$net getWire]] ne [lindex [dict get $held_wires [$net getName]] 1]} {
+        puts "eco_route: wire of [$net getName] changed"
+        incr changed
+    }
+}
+puts "eco_route: $changed of [llength $held] held wires differ from the input"
+
+if {![file exists $drc_report]} {
+    error "eco_route: the router wrote no violation report ($drc_report)"
+}
+set report [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco_route: $drc_count DRC violations"
+
+set unwired {}
+foreach net [$block getNets] {
+    if {[is_routable $net] && [$net getWire] eq "NULL"} {
+        lappend unwired [$net getName]
+    }
+}
+puts "eco_route: [llength $unwired] signal nets without wires"
+
+set outside 0
+foreach name $to_route {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            lassign $check_box x0 y0 x1 y1
+            if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+                incr outside
+            }
+        }
+    }
+}
+puts "eco_route: $outside new shapes outside the rule check box"
+
+if {$changed || $drc_count || $outside || [llength $unwired]} {
+    error "eco_route: $changed held wires changed, $drc_count router violations, $outside new shapes\
+           outside the check box, [llength $unwired] nets without wires ([lrange $unwired 0 9])"
+}
+check_antennas -report_file $stage_dir/reports/eco_antenna.rpt
+write_db $::env(ECO_ROUTE_OUTPUT)
+exit
+}
+
+# ===========================================================================
+# Memory check
+# ===========================================================================
+
+# Every routed net is held as special wiring in the route, so the router
+# builds workers only around the unrouted nets and its peak follows the
+# database and its shapes, not the die. The peak was 2.1 GB on a routed
+# block of 11,500 cells and about 26 nets to route (run R01, section 4);
+# scaled by the instance count that is about 11 GB for tgen, and the route
+# is not started on less than 16 GB of available memory. The machine has
+# no swap, so only MemAvailable counts.
+set route_memory_gb 16
+
+set meminfo_file /proc/meminfo
+if {[info exists ::env(ROUTE_MEMINFO)]} {
+    set meminfo_file $::env(ROUTE_MEMINFO)
+}
+set meminfo [open $meminfo_file]
+set available_kb ""
+foreach line [split [read $meminfo] "\n"] {
+    regexp {^MemAvailable:\s+(\d+) kB} $line -> available_kb
+}
+close $meminfo
+if {$available_kb eq ""} {
+    error "eco_route: no MemAvailable line in $meminfo_file"
+}
+set memory_gb [expr {$available_kb / 1e6}]
+puts [format "eco_route: %.1f GB of memory available, %d GB needed" $memory_gb $route_memory_gb]
+if {$memory_gb < $route_memory_gb} {
+    error [format "eco_route: the incremental route needs %d GB of available memory\
+                   (run record R01, section 4), but only %.1f GB is available.\
+                   Stop other jobs before routing." $route_memory_gb $memory_gb]
+}
+
+# ===========================================================================
+# Route, check and repair
+# ===========================================================================
+
 file mkdir $stage_dir/reports $stage_dir/logs
-file delete $strip_file
-set ::env(ECO_ROUTE_ATTEMPT) 1
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set log  $stage_dir/logs/eco_route_$attempt.log
-    set time $stage_dir/logs/eco_route_$attempt.time
+file delete $stage_dir/reports/eco_check_box.txt
+
+# One session of this script under the routing lock, with SETTINGS as
+# environment variables
+proc run_session {name settings} {
+    global stage_dir
+    set log  $stage_dir/logs/eco_route_$name.log
+    set time $stage_dir/logs/eco_route_$name.time
+    foreach {key value} $settings {
+        set ::env($key) $value
+    }
     set failed [catch {exec flock $::env(ROUTE_LOCK) /usr/bin/time -f {%e s, %M kB} -o $time \
-                           openroad -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit flow/eco_route.tcl > $log 2>@1}]
+                           openroad -no_init -no_splash -threads $::env(ROUTE_THREADS) -exit flow/eco_route.tcl \
+                           > $log 2>@1}]
+    foreach {key value} $settings {
+        unset ::env($key)
+    }
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "eco_route: *" $line] || [string match {*ERROR*} $line]} {
+            puts $line
+        }
+    }
+    close $handle
     set spent "no time recorded"
     if {[file exists $time] && [file size $time] > 0} {
         set spent [string trim [exec tail -n 1 $time]]
     }
-    puts "eco_route: attempt $attempt, $spent, [expr {$failed ? "stopped" : "routed"}]"
-    if {!$failed} {
-        break
+    puts "eco_route: session $name, $spent"
+    if {$failed} {
+        error "eco_route: session $name failed, see $log"
     }
+}
 
-    set file [open $log]
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins]} {
-        error "eco_route: attempt $attempt stopped without DRT-1231, see $log"
+# Markers of a check report as {type box srcs} lists
+proc report_markers {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set markers {}
+    foreach {all type sources box} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+        lappend markers [list $type $box $sources]
     }
-    set file [open $strip_file a]
-    foreach {line pin} $pins {
-        puts "eco_route: DRT-1231 at $pin, its net loses its wires"
-        puts $file $pin
+    if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+        error "eco_route: unparsed marker in $file"
     }
-    close $file
+    return $markers
 }
-if {$failed} {
-    error "eco_route: the route still stops with DRT-1231 after $attempts attempts, see $strip_file"
+
+# The markers in the box of DATABASE that INPUT_DB does not have
+proc new_markers {name database} {
+    global stage_dir
+    foreach {label db} [list before $::env(INPUT_DB) $name $database] {
+        run_session check_$label [list ECO_ROUTE_CHECK_DB $db \
+                                       ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
+    }
+    set before [lmap marker [report_markers $stage_dir/reports/eco_check_before.rpt] {lrange $marker 0 1}]
+    set found {}
+    foreach marker [report_markers $stage_dir/reports/eco_check_$name.rpt] {
+        if {[lrange $marker 0 1] ni $before} {
+            lappend found $marker
+        }
+    }
+    puts "eco_route: [llength $before] markers in the box before the route, [llength $found] new after $name"
+    foreach marker $found {
+        puts "eco_route: new marker $marker"
+    }
+    return $found
 }
+
+set routed $stage_dir/reports/eco_route.odb
+run_session route [list ECO_ROUTE_INPUT $::env(INPUT_DB) ECO_ROUTE_OUTPUT $routed]
+if {![file exists $stage_dir/reports/eco_check_box.txt]} {
+    file copy -force $routed $::env(OUTPUT_DB)
+    exit
+}
+
+# The router's own check does not report corner spacing between a new
+# wire and its neighbours that a fresh session finds. In a trial the full
+# route of a stock block left the same kind behind, and routing again with
+# the neighbours as plain routing left it too, so those markers are listed
+# and left to sign-off; any other new marker fails the stage.
+set found [new_markers route $routed]
+set failing [lmap marker $found {expr {[lindex $marker 0] eq "Corner Spacing" ? [continue] : $marker}}]
+if {[llength $failing]} {
+    error "eco_route: [llength $failing] new markers other than corner spacing, see\
+           $stage_dir/reports/eco_check_route.rpt"
+}
+file copy -force $routed $::env(OUTPUT_DB)
