@@ -245,9 +245,17 @@ check-route-memory-selftest: $(BUILD)/synth/platform.tcl
 	  INPUT_DB=none OUTPUT_DB=none STAGE_DIR=$(BUILD)/check/ \
 	  $(OPENROAD) flow/detail_route.tcl > $(BUILD)/check/route_memory_selftest.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'the route needs .* GB of memory and swap' $(BUILD)/check/route_memory_selftest.log; then \
-	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) is refused, as it must be"; \
+	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) is refused by the detailed route, as it must be"; \
 	else \
-	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) was not refused"; exit 1; \
+	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) was not refused by the detailed route"; exit 1; \
+	fi
+	@status=0; ROUTE_MEMINFO=$(ROUTE_MEMORY_CASE) PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl \
+	  INPUT_DB=none OUTPUT_DB=none STAGE_DIR=$(BUILD)/check/ ROUTE_THREADS=1 ROUTE_LOCK=$(BUILD)/check/route.lock \
+	  $(OPENROAD) flow/eco_route.tcl > $(BUILD)/check/eco_route_memory_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'the incremental route needs .* GB of available memory' $(BUILD)/check/eco_route_memory_selftest.log; then \
+	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) is refused by the incremental route, as it must be"; \
+	else \
+	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) was not refused by the incremental route"; exit 1; \
 	fi
 
 # ===========================================================================

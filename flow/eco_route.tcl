@@ -10,21 +10,30 @@ set stage_dir $::env(STAGE_DIR)
 # Rule check session
 # ===========================================================================
 
-# Markers of the database CHECK_DB in the box of the route, written to
-# CHECK_REPORT. A fresh session reads every net as plain routing, as
-# sign-off does.
+# Markers of ECO_ROUTE_CHECK_DB in the boxes of the route, written to
+# ECO_ROUTE_CHECK_REPORT. A fresh session reads every net as plain routing.
 if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
     read_db $::env(ECO_ROUTE_CHECK_DB)
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                        -clock  $clock_bottom_layer-$signal_top_layer
-    set handle [open $stage_dir/reports/eco_check_box.txt]
-    set check_box [read -nonewline $handle]
+    set handle [open $stage_dir/reports/eco_check_boxes.txt]
+    set check_boxes [split [read -nonewline $handle] "\n"]
     close $handle
-    file delete $::env(ECO_ROUTE_CHECK_REPORT)
-    drt::check_drc -output_file $::env(ECO_ROUTE_CHECK_REPORT) -box $check_box
-    if {![file exists $::env(ECO_ROUTE_CHECK_REPORT)]} {
-        error "eco_route: the rule check wrote no report"
+    set text ""
+    foreach check_box $check_boxes {
+        set box_report $::env(ECO_ROUTE_CHECK_REPORT).box
+        file delete $box_report
+        drt::check_drc -output_file $box_report -box $check_box
+        if {![file exists $box_report]} {
+            error "eco_route: the rule check wrote no report for the box $check_box"
+        }
+        set handle [open $box_report]
+        append text [read $handle]
+        close $handle
     }
+    set handle [open $::env(ECO_ROUTE_CHECK_REPORT) w]
+    puts -nonewline $handle $text
+    close $handle
     exit
 }
 
@@ -76,13 +85,16 @@ if {![llength $to_route]} {
     exit
 }
 
-# Rule check box
+# Rule check boxes
 #
-# The checker tiles the die in squares of seven global-routing cells and
-# runs only the tiles that meet its box. A marker near a tile edge was
-# found only by the neighbouring tile in a trial, so the box around the
-# pins and guides of the nets to route reaches one tile beyond them.
-set region ""
+# The new wiring is checked in a fresh session in boxes around the pins
+# and guides of each net to route, merged where they meet. The checker
+# tiles the die in squares of seven global-routing cells and runs only the
+# tiles that meet a box. A marker near a tile edge was found only by the
+# neighbouring tile in a trial, so each box reaches one tile beyond.
+set grid_x [[$block getGCellGrid] getGridX]
+set margin [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) + [$block micronsToDbu 1.0]}]
+set check_boxes {}
 foreach name $to_route {
     set net [$block findNet $name]
     set boxes {}
@@ -95,6 +107,7 @@ foreach name $to_route {
     foreach guide [$net getGuides] {
         lappend boxes [$guide getBox]
     }
+    set region ""
     foreach box $boxes {
         if {$region eq ""} {
             set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -103,15 +116,36 @@ foreach name $to_route {
         set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     }
+    lassign $region x0 y0 x1 y1
+    lappend check_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
-set grid_x [[$block getGCellGrid] getGridX]
-set margin [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) + [$block micronsToDbu 1.0]}]
-lassign $region x0 y0 x1 y1
-set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+set merged 1
+while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $check_boxes {
+        lassign $box x0 y0 x1 y1
+        set joined 0
+        for {set i 0} {$i < [llength $result]} {incr i} {
+            lassign [lindex $result $i] u0 v0 u1 v1
+            if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                lset result $i [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+                set joined 1
+                set merged 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend result $box
+        }
+    }
+    set check_boxes $result
+}
 file mkdir $stage_dir/reports
-set handle [open $stage_dir/reports/eco_check_box.txt w]
-puts $handle $check_box
+set handle [open $stage_dir/reports/eco_check_boxes.txt w]
+puts $handle [join $check_boxes "\n"]
 close $handle
+puts "eco_route: [llength $check_boxes] rule check boxes"
 
 # Held nets
 #
@@ -310,18 +344,24 @@ foreach name $to_route {
     while {[$path_iterator getNextPath $path]} {
         while {[$path_iterator getNextShape $shape]} {
             set box [$shape cget -shape]
-            lassign $check_box x0 y0 x1 y1
-            if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+            set inside 0
+            foreach check_box $check_boxes {
+                lassign $check_box x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
                 incr outside
             }
         }
     }
 }
-puts "eco_route: $outside new shapes outside the rule check box"
+puts "eco_route: $outside new shapes outside the rule check boxes"
 
 if {$changed || $drc_count || $outside || [llength $unwired]} {
     error "eco_route: $changed held wires changed, $drc_count router violations, $outside new shapes\
-           outside the check box, [llength $unwired] nets without wires ([lrange $unwired 0 9])"
+           outside the check boxes, [llength $unwired] nets without wires ([lrange $unwired 0 9])"
 }
 check_antennas -report_file $stage_dir/reports/eco_antenna.rpt
 write_db $::env(ECO_ROUTE_OUTPUT)
@@ -334,12 +374,12 @@ exit
 
 # Every routed net is held as special wiring in the route, so the router
 # builds workers only around the unrouted nets and its peak follows the
-# database and its shapes, not the die. The peak was 2.1 GB on a routed
-# block of 11,500 cells and about 26 nets to route (run R01, section 4);
-# scaled by the instance count that is about 11 GB for tgen, and the route
-# is not started on less than 16 GB of available memory. The machine has
-# no swap, so only MemAvailable counts.
-set route_memory_gb 16
+# database and its shapes. The routing session peaked at 1.45 GB on a
+# routed block of 10,522 instances (run record E01, section 4), which
+# scaled by the instance count gives about 17 GB for tgen's 124,000. The
+# machine has no swap, so only MemAvailable counts, and the stage is not
+# started on less than 20 GB of it.
+set route_memory_gb 20
 
 set meminfo_file /proc/meminfo
 if {[info exists ::env(ROUTE_MEMINFO)]} {
@@ -358,16 +398,16 @@ set memory_gb [expr {$available_kb / 1e6}]
 puts [format "eco_route: %.1f GB of memory available, %d GB needed" $memory_gb $route_memory_gb]
 if {$memory_gb < $route_memory_gb} {
     error [format "eco_route: the incremental route needs %d GB of available memory\
-                   (run record R01, section 4), but only %.1f GB is available.\
+                   (run record E01, section 4), but only %.1f GB is available.\
                    Stop other jobs before routing." $route_memory_gb $memory_gb]
 }
 
 # ===========================================================================
-# Route, check and repair
+# Route and check
 # ===========================================================================
 
 file mkdir $stage_dir/reports $stage_dir/logs
-file delete $stage_dir/reports/eco_check_box.txt
+file delete $stage_dir/reports/eco_check_boxes.txt
 
 # One session of this script under the routing lock, with SETTINGS as
 # environment variables
@@ -414,46 +454,45 @@ proc report_markers {file} {
     if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
         error "eco_route: unparsed marker in $file"
     }
-    return $markers
+    return [lsort -unique $markers]
 }
 
-# The markers in the box of DATABASE that INPUT_DB does not have
-proc new_markers {name database} {
-    global stage_dir
-    foreach {label db} [list before $::env(INPUT_DB) $name $database] {
-        run_session check_$label [list ECO_ROUTE_CHECK_DB $db \
-                                       ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
-    }
-    set before [lmap marker [report_markers $stage_dir/reports/eco_check_before.rpt] {lrange $marker 0 1}]
-    set found {}
-    foreach marker [report_markers $stage_dir/reports/eco_check_$name.rpt] {
-        if {[lrange $marker 0 1] ni $before} {
-            lappend found $marker
-        }
-    }
-    puts "eco_route: [llength $before] markers in the box before the route, [llength $found] new after $name"
-    foreach marker $found {
-        puts "eco_route: new marker $marker"
-    }
-    return $found
-}
+# Route
 
 set routed $stage_dir/reports/eco_route.odb
 run_session route [list ECO_ROUTE_INPUT $::env(INPUT_DB) ECO_ROUTE_OUTPUT $routed]
-if {![file exists $stage_dir/reports/eco_check_box.txt]} {
+if {![file exists $stage_dir/reports/eco_check_boxes.txt]} {
     file copy -force $routed $::env(OUTPUT_DB)
     exit
 }
 
+# Rule check against the input
+#
 # The router's own check does not report corner spacing between a new
 # wire and its neighbours that a fresh session finds. In a trial the full
-# route of a stock block left the same kind behind, and routing again with
-# the neighbours as plain routing left it too, so those markers are listed
-# and left to sign-off; any other new marker fails the stage.
-set found [new_markers route $routed]
-set failing [lmap marker $found {expr {[lindex $marker 0] eq "Corner Spacing" ? [continue] : $marker}}]
-if {[llength $failing]} {
-    error "eco_route: [llength $failing] new markers other than corner spacing, see\
-           $stage_dir/reports/eco_check_route.rpt"
+# route of a stock block left the same kind behind, and a second route
+# with those neighbours as plain routing left it too, so such markers are
+# listed and left to sign-off. Any other new marker fails the stage.
+foreach {label database} [list before $::env(INPUT_DB) after $routed] {
+    run_session check_$label [list ECO_ROUTE_CHECK_DB $database \
+                                   ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
+}
+set before [lmap marker [report_markers $stage_dir/reports/eco_check_before.rpt] {lrange $marker 0 1}]
+set found {}
+set failing 0
+foreach marker [report_markers $stage_dir/reports/eco_check_after.rpt] {
+    if {[lrange $marker 0 1] ni $before} {
+        lappend found $marker
+        if {[lindex $marker 0] ne "Corner Spacing"} {
+            incr failing
+        }
+    }
+}
+puts "eco_route: [llength $before] markers in the check boxes before the route, [llength $found] new after it"
+foreach marker $found {
+    puts "eco_route: new marker $marker"
+}
+if {$failing} {
+    error "eco_route: $failing new markers other than corner spacing, see $stage_dir/reports/eco_check_after.rpt"
 }
 file copy -force $routed $::env(OUTPUT_DB)

@@ -32,7 +32,9 @@ and area are those of its full sign-off, the record run at commit
 1.0 signed off P10's database again at commit ab162a9 with SIGNOFF PASS
 (runs/release_1.0.rst). Runs P01a and P01b were
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
-commit.
+commit. Trials of the incremental route on two ORFS blocks, which
+decided its method, are recorded in runs/E01_eco_route.rst and have no
+row below.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
