@@ -125,7 +125,8 @@ New check markers          0              4 corner       0               0
 
 Untouched nets were compared by every opcode and operand of their wires
 in each database. Two runs of the held method on gcd at 2 threads gave
-identical wires.
+identical wires, as did two on the larger block at 4 threads (the second
+took 49 s in all and peaked at 1.44 GB).
 
 The four new markers on gcd are corner spacing on M2 between the new
 44-load net and held nets. The router reported none of them, and a
