@@ -31,7 +31,6 @@ repair_timing -hold  -hold_margin 10 -max_buffer_percent 20
 unset_dont_touch $lane_clock_nets
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ===========================================================================

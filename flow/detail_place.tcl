@@ -17,8 +17,11 @@ repair_design
 global_connect
 
 # Legal rows
+# optimize_mirroring stays out of every stage. It takes its candidates in
+# order of net length, and nets of equal length in the order of a hash
+# table keyed by object addresses, which change from run to run, so two
+# runs of one stage flipped different cells (run record P11).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

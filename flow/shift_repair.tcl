@@ -21,7 +21,6 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 unset_dont_touch $lane_clock_nets
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_corners shift_repair
