@@ -237,14 +237,15 @@ check-chains-selftest: $(BUILD)/synth/platform.tcl
 	done
 
 # A 16 GB machine without swap, which the route must refuse
-ROUTE_MEMORY_CASE := tests/cases/meminfo_16g.txt
+ROUTE_MEMORY_CASE        := tests/cases/meminfo_16g.txt
+GLOBAL_ROUTE_MEMORY_CASE := tests/cases/meminfo_4g.txt
 
 check-route-memory-selftest: $(BUILD)/synth/platform.tcl
 	@mkdir -p $(BUILD)/check
 	@status=0; ROUTE_MEMINFO=$(ROUTE_MEMORY_CASE) PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl \
 	  INPUT_DB=none OUTPUT_DB=none STAGE_DIR=$(BUILD)/check/ \
 	  $(OPENROAD) flow/detail_route.tcl > $(BUILD)/check/route_memory_selftest.log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'the route needs .* GB of memory and swap' $(BUILD)/check/route_memory_selftest.log; then \
+	if [ $$status -ne 0 ] && grep -q 'detail_route: the stage needs .* GB of available memory' $(BUILD)/check/route_memory_selftest.log; then \
 	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) is refused by the detailed route, as it must be"; \
 	else \
 	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) was not refused by the detailed route"; exit 1; \
@@ -252,10 +253,18 @@ check-route-memory-selftest: $(BUILD)/synth/platform.tcl
 	@status=0; ROUTE_MEMINFO=$(ROUTE_MEMORY_CASE) PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl \
 	  INPUT_DB=none OUTPUT_DB=none STAGE_DIR=$(BUILD)/check/ ROUTE_THREADS=1 ROUTE_LOCK=$(BUILD)/check/route.lock \
 	  $(OPENROAD) flow/eco_route.tcl > $(BUILD)/check/eco_route_memory_selftest.log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'the incremental route needs .* GB of available memory' $(BUILD)/check/eco_route_memory_selftest.log; then \
+	if [ $$status -ne 0 ] && grep -q 'eco_route: the stage needs .* GB of available memory' $(BUILD)/check/eco_route_memory_selftest.log; then \
 	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) is refused by the incremental route, as it must be"; \
 	else \
 	  echo "check-route-memory-selftest: $(ROUTE_MEMORY_CASE) was not refused by the incremental route"; exit 1; \
+	fi
+	@status=0; ROUTE_MEMINFO=$(GLOBAL_ROUTE_MEMORY_CASE) PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl \
+	  INPUT_DB=none OUTPUT_DB=none STAGE_DIR=$(BUILD)/check/ \
+	  $(OPENROAD) flow/global_route.tcl > $(BUILD)/check/global_route_memory_selftest.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'global_route: the stage needs .* GB of available memory' $(BUILD)/check/global_route_memory_selftest.log; then \
+	  echo "check-route-memory-selftest: $(GLOBAL_ROUTE_MEMORY_CASE) is refused by the global route, as it must be"; \
+	else \
+	  echo "check-route-memory-selftest: $(GLOBAL_ROUTE_MEMORY_CASE) was not refused by the global route"; exit 1; \
 	fi
 
 # ===========================================================================
@@ -345,8 +354,8 @@ global-route: $(ROUTE)/5_1_global.odb
 route: $(ROUTE)/5_2_route.odb
 eco: $(ROUTE)/5_3_eco.odb
 
-$(eval $(call openroad_step,global_route,flow/global_route.tcl,$(CTS)/4_cts.odb,$(ROUTE)/5_1_global.odb,$(BACKEND)))
-$(eval $(call openroad_step,detail_route,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)/5_2_route.odb,$(BACKEND)))
+$(eval $(call openroad_step,global_route,flow/global_route.tcl,$(CTS)/4_cts.odb,$(ROUTE)/5_1_global.odb,$(BACKEND) flow/route_memory.tcl))
+$(eval $(call openroad_step,detail_route,flow/detail_route.tcl,$(ROUTE)/5_1_global.odb,$(ROUTE)/5_2_route.odb,$(BACKEND) flow/route_memory.tcl))
 # The ECO round makes Vt swaps and delay buffers in place, and hold buffers
 # where those cannot slow a path enough; with ECO_NEW_CELLS = 1 it also
 # repairs slew and hold by the resizer. New cells are routed incrementally,
@@ -355,7 +364,7 @@ $(eval $(call openroad_step,detail_route,flow/detail_route.tcl,$(ROUTE)/5_1_glob
 ECO_NEW_CELLS ?= 0
 ROUTE_LOCK    ?= $(ROUTE)/route.lock
 $(eval $(call openroad_step,eco,flow/eco.tcl,$(ROUTE)/5_2_route.odb,$(ROUTE)/5_3_1_repair.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl flow/signoff_session.tcl,ECO_NEW_CELLS=$(ECO_NEW_CELLS)))
-$(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ROUTE)/5_3_1_repair.odb,$(ROUTE)/5_3_2_routed.odb,,ROUTE_LOCK=$(ROUTE_LOCK) ROUTE_THREADS=$(THREADS)))
+$(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ROUTE)/5_3_1_repair.odb,$(ROUTE)/5_3_2_routed.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ROUTE_LOCK) ROUTE_THREADS=$(THREADS)))
 $(eval $(call openroad_step,fwd_match,flow/fwd_match.tcl,$(ROUTE)/5_3_2_routed.odb,$(ROUTE)/5_3_eco.odb,$(BACKEND) flow/extraction.tcl flow/extract_spef.tcl))
 
 # ===========================================================================

@@ -9,43 +9,10 @@
 # The router keeps the maze grid and the DRC shapes of every finished
 # worker until its whole batch has ended, and a batch holds every other
 # worker in both directions, a quarter of the die. The peak follows the die
-# area and the shape count, not the thread count, and the 3.65 million V1
-# cuts that join the M1 and M2 rails were the largest share of the shapes.
-# Run P05 peaked at 45.8 GB and run P06 at 44.3 GB with a cut every 36 nm;
-# the rails now have one every 0.54 um (flow/power.tcl), which grew the
-# router's memory 41% less in a trial on P05's global routes. The route is
-# not started on less than 40 GB of available memory and free swap, which
-# a machine of 48 GB gives without swap.
-set route_memory_gb 40
-
-set meminfo_file /proc/meminfo
-if {[info exists ::env(ROUTE_MEMINFO)]} {
-    set meminfo_file $::env(ROUTE_MEMINFO)
-}
-set meminfo [open $meminfo_file]
-set free_kb [dict create]
-foreach line [split [read $meminfo] "\n"] {
-    if {[regexp {^(MemAvailable|SwapFree):\s+(\d+) kB} $line -> key value]} {
-        dict set free_kb $key $value
-    }
-}
-close $meminfo
-foreach key {MemAvailable SwapFree} {
-    if {![dict exists $free_kb $key]} {
-        error "detail_route: no $key line in $meminfo_file"
-    }
-}
-
-set memory_gb [expr {[dict get $free_kb MemAvailable] / 1e6}]
-set swap_gb   [expr {[dict get $free_kb SwapFree] / 1e6}]
-puts [format "detail_route: %.1f GB memory and %.1f GB swap free, %d GB needed" \
-          $memory_gb $swap_gb $route_memory_gb]
-if {$memory_gb + $swap_gb < $route_memory_gb} {
-    error [format "detail_route: the route needs %d GB of memory and swap together\
-                   (run record P06, section 3), but only %.1f GB memory and %.1f GB swap\
-                   are free. Stop other jobs or add swap before routing." \
-               $route_memory_gb $memory_gb $swap_gb]
-}
+# area and the shape count, not the thread count: 32.0 GB in run P10 and
+# in the clean build of run P09's record, section 7.
+source flow/route_memory.tcl
+require_memory detail_route 36
 
 # ===========================================================================
 # Route

@@ -379,28 +379,8 @@ exit
 # scaled by the instance count gives about 17 GB for tgen's 124,000. The
 # machine has no swap, so only MemAvailable counts, and the stage is not
 # started on less than 20 GB of it.
-set route_memory_gb 20
-
-set meminfo_file /proc/meminfo
-if {[info exists ::env(ROUTE_MEMINFO)]} {
-    set meminfo_file $::env(ROUTE_MEMINFO)
-}
-set meminfo [open $meminfo_file]
-set available_kb ""
-foreach line [split [read $meminfo] "\n"] {
-    regexp {^MemAvailable:\s+(\d+) kB} $line -> available_kb
-}
-close $meminfo
-if {$available_kb eq ""} {
-    error "eco_route: no MemAvailable line in $meminfo_file"
-}
-set memory_gb [expr {$available_kb / 1e6}]
-puts [format "eco_route: %.1f GB of memory available, %d GB needed" $memory_gb $route_memory_gb]
-if {$memory_gb < $route_memory_gb} {
-    error [format "eco_route: the incremental route needs %d GB of available memory\
-                   (run record E01, section 4), but only %.1f GB is available.\
-                   Stop other jobs before routing." $route_memory_gb $memory_gb]
-}
+source flow/route_memory.tcl
+require_memory eco_route 20
 
 # ===========================================================================
 # Route and check

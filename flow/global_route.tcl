@@ -2,6 +2,10 @@
 # global_route.tcl : global routing and antenna repair of tgen
 # ---------------------------------------------------------------------------
 
+# The stage peaks at about 3.6 GB.
+source flow/route_memory.tcl
+require_memory global_route 8
+
 source flow/corners.tcl
 open_corners $::env(INPUT_DB)
 set_clock_wire_model
