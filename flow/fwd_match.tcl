@@ -12,6 +12,12 @@ set groups    {0 1 2 3}
 set transition_limit 40.0
 set flavours         {L R SL}
 
+# The window is shared out towards the block's own aims at sign-off,
+# +5 ps of setup at SS and +3 ps of hold at both corners: each branch is
+# scored by the smaller of its setup and hold slack less these aims.
+set setup_aim {slow 5.0 fast 0.0}
+set hold_aim  3.0
+
 # The forwarded-clock branch of a group, from its port back to the net
 # that it shares with the group's data registers. Each entry is the cell
 # and the pin through which the clock enters it, port buffer first.
@@ -216,8 +222,8 @@ proc extract_spef {database spef} {
 }
 
 # Every combination of flavours on a branch is scored by the worse of setup
-# and hold margin at the worse corner, from the changes measured one swap at
-# a time. The sum of both corners' margins and then the fewest swaps break
+# and hold margin, less the aims, at the worse corner, from the changes
+# measured one swap at a time. The sum of both corners' margins and then the fewest swaps break
 # ties, and the SS transition must stay under its limit.
 proc best_swaps {measured group} {
     set slow [dict get $measured slow $group]
@@ -257,8 +263,8 @@ proc combine {cells index picks sums base transition} {
     if {$index == [llength $cells]} {
         lassign $base slow_setup slow_hold fast_setup fast_hold
         lassign $sums slow_early slow_late fast_early fast_late slew
-        set slow_margin [expr {min($slow_setup + $slow_early, $slow_hold - $slow_late)}]
-        set fast_margin [expr {min($fast_setup + $fast_early, $fast_hold - $fast_late)}]
+        set slow_margin [expr {min($slow_setup + $slow_early - [dict get $::setup_aim slow], $slow_hold - $slow_late - $::hold_aim)}]
+        set fast_margin [expr {min($fast_setup + $fast_early - [dict get $::setup_aim fast], $fast_hold - $fast_late - $::hold_aim)}]
         set swaps 0
         foreach pick $picks {
             if {[lindex $pick 2]} {
@@ -338,7 +344,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 incr changes
             }
         }
-        puts [format "fwd_match: round %d, group %d, predicted margin %.1f ps (SS) and %.1f ps (FF), transition %.1f ps" \
+        puts [format "fwd_match: round %d, group %d, predicted margin over the aims %.1f ps (SS) and %.1f ps (FF), transition %.1f ps" \
                   $round $group $slow_margin $fast_margin $transition]
     }
     puts "fwd_match: round $round, $changes swaps"
