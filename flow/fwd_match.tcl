@@ -87,6 +87,39 @@ proc flavour_masters {master} {
     return $found
 }
 
+# The cells between a data bit's register and its port, port buffer first
+proc bit_cells {bit} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "ser_data\[$bit\]"] getNet]
+    set cells {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "fwd_match: net [$net getName] on ser_data\[$bit\] has no driver"
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+        }
+        if {$clocked} {
+            break
+        }
+        if {[llength $inputs] != 1} {
+            error "fwd_match: [$inst getName] on ser_data\[$bit\] is not a buffer or an inverter"
+        }
+        lappend cells [$inst getName]
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $cells
+}
+
 # ===========================================================================
 # Measurement at one corner
 # ===========================================================================
@@ -181,6 +214,31 @@ if {[info exists ::env(FWD_MATCH_CORNER)]} {
             lappend options [list $name $choices]
         }
         dict set result $group options $options
+
+        # Each data bit's slack, and the change that each Vt swap of its
+        # port buffer and inverter makes to it
+        set bits {}
+        for {set bit [expr {64 * $group}]} {$bit < 64 * ($group + 1)} {incr bit} {
+            set data_port [get_ports "ser_data\[$bit\]"]
+            set bit_setup [get_property $data_port slack_max]
+            set bit_hold [get_property $data_port slack_min]
+            set bit_slew [port_transition $data_port]
+            set bit_options {}
+            foreach name [bit_cells $bit] {
+                set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+                set choices [list [list $master 0.0 0.0 0.0]]
+                foreach {flavour other} [flavour_masters $master] {
+                    replace_cell $name $other
+                    lappend choices [list $other [expr {[get_property $data_port slack_max] - $bit_setup}] \
+                                         [expr {[get_property $data_port slack_min] - $bit_hold}] \
+                                         [expr {[port_transition $data_port] - $bit_slew}]]
+                    replace_cell $name $master
+                }
+                lappend bit_options [list $name $choices]
+            }
+            lappend bits [list $bit $bit_setup $bit_hold $bit_slew $bit_options]
+        }
+        dict set result $group bits $bits
         puts [format "fwd_match: %-4s group %d, setup %.1f ps, hold %.1f ps, %d cells from %s" \
                   $corner $group [lindex $setup 0] [lindex $hold 0] [llength $cells] $shared]
     }
@@ -221,17 +279,84 @@ proc extract_spef {database spef} {
     exec openroad -no_init -no_splash -exit flow/extract_spef.tcl > $::stage_dir/logs/fwd_match_extract.log 2>@1
 }
 
+# Data bits that lead the group are slowed by Vt swaps of their port
+# buffer and inverter, so that the group's spread, and with it the share of
+# the window that the worst bits take, shrinks. A bit takes the combination
+# that raises its worse hold slack of the two corners most, as long as its
+# setup slack stays above the group's worst at both corners and its SS
+# transition under the limit. Returns the swaps and the group's predicted
+# worst hold at SS and at FF.
+proc best_bit_swaps {measured group} {
+    set slow_bits [dict get $measured slow $group bits]
+    set fast_bits [dict get $measured fast $group bits]
+    set slow_setup [lindex [dict get $measured slow $group setup] 0]
+    set fast_setup [lindex [dict get $measured fast $group setup] 0]
+    set picks {}
+    set slow_hold ""
+    set fast_hold ""
+    foreach slow_bit $slow_bits fast_bit $fast_bits {
+        lassign $slow_bit bit slow_bit_setup slow_bit_hold slew slow_options
+        lassign $fast_bit fast_index fast_bit_setup fast_bit_hold fast_slew fast_options
+        set combinations [list [list {} 0.0 0.0 0.0 0.0 0.0]]
+        foreach slow_cell $slow_options fast_cell $fast_options {
+            set next {}
+            foreach combination $combinations {
+                lassign $combination swaps slow_ds slow_dh fast_ds fast_dh dslew
+                foreach slow_choice [lindex $slow_cell 1] fast_choice [lindex $fast_cell 1] {
+                    lassign $slow_choice master s_ds s_dh s_dslew
+                    lassign $fast_choice fast_master f_ds f_dh
+                    if {$master ne $fast_master} {
+                        error "fwd_match: the corner sessions list different flavours for [lindex $slow_cell 0]"
+                    }
+                    set more $swaps
+                    if {$master ne [lindex [lindex $slow_cell 1] 0 0]} {
+                        lappend more [list [lindex $slow_cell 0] $master]
+                    }
+                    lappend next [list $more [expr {$slow_ds + $s_ds}] [expr {$slow_dh + $s_dh}] \
+                                      [expr {$fast_ds + $f_ds}] [expr {$fast_dh + $f_dh}] [expr {$dslew + $s_dslew}]]
+                }
+            }
+            set combinations $next
+        }
+        set best [lindex $combinations 0]
+        set best_hold [expr {min($slow_bit_hold, $fast_bit_hold)}]
+        foreach combination $combinations {
+            lassign $combination swaps slow_ds slow_dh fast_ds fast_dh dslew
+            if {$slow_bit_setup + $slow_ds < $slow_setup || $fast_bit_setup + $fast_ds < $fast_setup
+                || $slew + $dslew >= $::transition_limit} {
+                continue
+            }
+            set hold [expr {min($slow_bit_hold + $slow_dh, $fast_bit_hold + $fast_dh)}]
+            if {$hold > $best_hold + 0.2} {
+                set best $combination
+                set best_hold $hold
+            }
+        }
+        lassign $best swaps slow_ds slow_dh fast_ds fast_dh
+        set picks [concat $picks $swaps]
+        set bit_slow_hold [expr {$slow_bit_hold + $slow_dh}]
+        set bit_fast_hold [expr {$fast_bit_hold + $fast_dh}]
+        if {$slow_hold eq "" || $bit_slow_hold < $slow_hold} {
+            set slow_hold $bit_slow_hold
+        }
+        if {$fast_hold eq "" || $bit_fast_hold < $fast_hold} {
+            set fast_hold $bit_fast_hold
+        }
+    }
+    return [list $picks $slow_hold $fast_hold]
+}
+
 # Every combination of flavours on a branch is scored by the worse of setup
 # and hold margin, less the aims, at the worse corner, from the changes
 # measured one swap at a time. The sum of both corners' margins and then the fewest swaps break
 # ties, and the SS transition must stay under its limit.
-proc best_swaps {measured group} {
+proc best_swaps {measured group holds} {
     set slow [dict get $measured slow $group]
     set fast [dict get $measured fast $group]
     set base {}
-    foreach corner {slow fast} {
+    foreach corner {slow fast} hold $holds {
         set figures [dict get $measured $corner $group]
-        lappend base [lindex [dict get $figures setup] 0] [lindex [dict get $figures hold] 0]
+        lappend base [lindex [dict get $figures setup] 0] $hold
     }
     set cells {}
     foreach slow_cell [dict get $slow options] fast_cell [dict get $fast options] {
@@ -330,10 +455,20 @@ set database $input_db
 set before [measure_corners $database $spef round0]
 set measured $before
 set swapped {}
+set bit_swapped {}
 for {set round 1} {$round <= $rounds} {incr round} {
     set changes 0
     foreach group $groups {
-        lassign [best_swaps $measured $group] picks slow_margin fast_margin transition
+        lassign [best_bit_swaps $measured $group] bit_picks slow_hold fast_hold
+        foreach pick $bit_picks {
+            lassign $pick name master
+            set inst [$block findInst $name]
+            set old [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict lappend bit_swapped $group "$name $old>$master"
+            incr changes
+        }
+        lassign [best_swaps $measured $group [list $slow_hold $fast_hold]] picks slow_margin fast_margin transition
         foreach pick $picks {
             lassign $pick name master
             set inst [$block findInst $name]
@@ -416,6 +551,17 @@ foreach group $groups {
         }
     } else {
         lappend lines "  group $group, below $shared: none"
+    }
+}
+lappend lines ""
+lappend lines "Swaps on the data bits"
+foreach group $groups {
+    if {[dict exists $bit_swapped $group]} {
+        foreach swap [dict get $bit_swapped $group] {
+            lappend lines "  group $group: $swap"
+        }
+    } else {
+        lappend lines "  group $group: none"
     }
 }
 lappend lines ""
