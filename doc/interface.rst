@@ -370,6 +370,70 @@ fetch by at most one rotation. That costs a channel running 4-clock
 segments one segment of lead, which its prefetched descriptors absorb
 once.
 
+5.5 Trains beyond the period limit
+----------------------------------
+
+With ``PENDING_EDGES`` = 2 a channel holds one pulse ready for placement.
+The next pulse of a train takes its place in the clock in which the fall
+of the pulse before it is placed, so a rise is never placed in the same
+clock as the fall before it. This hold, added to the placement rule of
+section 6.2, fixes the output of a train that runs faster than the limits
+of section 5.4 allow, provided that:
+
+* every period of the train is from 8 to 31 ticks and every width is under
+  32 ticks,
+* its edges are well formed (section 5.3),
+* the record's own pulse keeps the limits of section 5.4 from the pulse
+  before it, and the train keeps every limit there but the shortest period
+  and the low time.
+
+A rise that is due in the clock in which the fall before it is placed is
+held to the next clock. There it is placed at bit 0 as a late edge and sets
+the channel's late flag in ``LATE``. Its fall follows the placement rule,
+and is placed at bit 0 of the same word when it is due by then. No edge is
+dropped, merged or reordered, and every edge is placed in its own clock or
+in the next one. A held rise shortens its pulse, and a pulse whose fall is
+placed at bit 0 as well has no width and is not seen at the pins. The late
+flag is the only sign of a hold, and no counter records it.
+
+Such a train places every edge exactly when each rise lies in a later
+clock than the fall before it, whatever its period. At least 8 ticks from
+each fall to the next rise is therefore enough at periods from 8 ticks.
+
+The trains below show the outcomes. Each is a record followed by a train
+of 16 pulses of one descriptor, and the record's own pulse has the
+descriptor's width. Bit 0 is the earliest tick of a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 54 14
+
+   * - Period
+     - Width
+     - First rise
+     - Words after the first
+     - ``LATE``
+   * - 8
+     - 4
+     - bit 0
+     - high at bits 0 to 3 in every word, every edge exact
+     - 0
+   * - 8
+     - 4
+     - bit 5
+     - high at bit 0 alone, each later rise held
+     - 1
+   * - 8
+     - 7
+     - bit 1
+     - low, each later pulse held to no width
+     - 1
+   * - 10
+     - 5
+     - bit 0
+     - every fourth rise held, that pulse 3 ticks wide
+     - 1
+
 6 Edge placement
 ================
 
@@ -395,9 +459,10 @@ previous word if there is none.
 
 An edge that is late, or that is moved up to the previous edge's bit, sets
 the channel's late flag. With well-formed input inside the rate limits no
-edge is late. With overlapping pulses the output still changes only at
-edges, in generation order, so the level after the last edge is always
-right.
+edge is late. With ``PENDING_EDGES`` = 2, section 5.5 adds a hold to this
+rule for trains beyond the period limit. With overlapping pulses the
+output still changes only at edges, in generation order, so the level
+after the last edge is always right.
 
 6.3 Idle level
 --------------

@@ -229,6 +229,17 @@ one pulse a clock at periods of 8 ticks or more, and with one slot a pulse
 enters only after the previous fall is placed. The resulting rate limits
 are given in Cowfish-TGEN interface, section 5.4.
 
+With one slot the next pulse is written at the end of the clock in which
+the previous fall is placed, and its edges are placed from the next clock
+on. A rise in the same word as that fall is therefore late and goes to
+bit 0 of the next word. The pulse is ready in the edge stage by then when
+its period and width are under 32 ticks, because a pulse may enter the
+queue only once its rise is less than 16 clocks ahead, and this near flag
+is predicted from the previous rise when the pulse is loaded. A longer
+period or width waits one clock for the pulse's own compare. Cowfish-TGEN
+interface, section 5.5, gives the resulting output of trains beyond the
+period limit.
+
 A reload (``reload_next`` high) empties the queue, drops the train and the
 prefetched descriptors, sets the level low and arms nothing in that clock.
 The head register is kept, and data of a fetch granted before the reload is
