@@ -39,6 +39,12 @@ package tgen_model_pkg;
   localparam int SEGMENT_MIN    = 32;
   localparam int SEGMENT_REPEAT = SEGMENT_MIN / PERIOD_MIN;
 
+  // With one pulse slot a train may run beyond the period limit when its
+  // periods are at least SLOT_PERIOD_MIN and its periods and widths are
+  // below SLOT_SPAN_LIMIT
+  localparam int SLOT_PERIOD_MIN = 8;
+  localparam int SLOT_SPAN_LIMIT = 32;
+
   // =========================================================================
   // Register map
   // =========================================================================
@@ -255,6 +261,8 @@ package tgen_model_pkg;
     bit          first_train;
     tick_t       pulse_rise;
     tick_t       pulse_fall;
+    bit          slot_train;
+    longint      fall_clock;
 
     function new();
       busy                = 0;
@@ -279,6 +287,8 @@ package tgen_model_pkg;
       first_train         = 0;
       pulse_rise          = '0;
       pulse_fall          = '0;
+      slot_train          = 0;
+      fall_clock          = -1;
       current             = unpack_record('0);
     endfunction
 
@@ -361,6 +371,8 @@ package tgen_model_pkg;
     int          checks_response;
     int          edges_placed;
     int          late_edges;
+    int          slot_pulses;
+    int          held_rises;
 
     // -----------------------------------------------------------------------
     function new();
@@ -394,6 +406,8 @@ package tgen_model_pkg;
       checks_response = 0;
       edges_placed    = 0;
       late_edges      = 0;
+      slot_pulses     = 0;
+      held_rises      = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         chan[c] = new();
         for (int i = 0; i < DESCRIPTORS; i++) begin
@@ -492,6 +506,25 @@ package tgen_model_pkg;
       return -1;
     endfunction
 
+    // Trains that one pulse slot may run beyond the period limit: every
+    // period from SLOT_PERIOD_MIN, every period and width below SLOT_SPAN_LIMIT
+    function bit slot_rule_train(int ch, int select);
+      int index;
+      if (PENDING_EDGES != 2) return 0;
+      index = select;
+      for (int step = 0; step < DESCRIPTORS; step++) begin
+        logic [63:0] d;
+        d = descriptor[ch][index];
+        if (!descriptor_known[ch][index]) return 0;
+        if (descriptor_repeat(d) == 0) return 1;
+        if (descriptor_period(d) < SLOT_PERIOD_MIN || descriptor_period(d) >= SLOT_SPAN_LIMIT) return 0;
+        if (descriptor_width(d) >= SLOT_SPAN_LIMIT) return 0;
+        if (!descriptor_chain(d)) return 1;
+        index = (index + 1) % DESCRIPTORS;
+      end
+      return 1;
+    endfunction
+
     // Descriptors that a channel's running train or queued records can still fetch
     function bit descriptor_reachable(int ch, int target);
       channel_model c;
@@ -580,15 +613,21 @@ package tgen_model_pkg;
       return window_mode(ch, clock) == MODE_ORDER;
     endfunction
 
-    function void check_pulse_limits(int ch, tick_t rise, tick_t width, bit exempt);
+    function void check_pulse_limits(int ch, tick_t rise, tick_t width, bit exempt, bit train);
       channel_model c;
       c = chan[ch];
       if (!exempt && !beyond_allowed(ch)) begin
         if (width == '0) ambiguous($sformatf("channel %0d pulse at %h has width 0", ch, rise));
         if (c.pulse_seen && (tick_ahead(rise, c.pulse_rise) < PERIOD_MIN ||
                              tick_ahead(rise, c.pulse_fall) < LOW_MIN)) begin
-          ambiguous($sformatf("channel %0d pulse at %h follows the pulse %h to %h beyond the rate limits",
-                              ch, rise, c.pulse_rise, c.pulse_fall));
+          // a slot train needs only well-formed edges
+          if (train && c.slot_train && tick_ahead(rise, c.pulse_rise) >= SLOT_PERIOD_MIN &&
+              tick_ahead(rise, c.pulse_fall) > 0) begin
+            slot_pulses++;
+          end else begin
+            ambiguous($sformatf("channel %0d pulse at %h follows the pulse %h to %h beyond the rate limits",
+                                ch, rise, c.pulse_rise, c.pulse_fall));
+          end
         end
       end
       c.pulse_seen = 1;
@@ -649,10 +688,11 @@ package tgen_model_pkg;
         c.in_train  = 0;
         c.popped_at = clock;
         c.last_rise = r.stamp;
-        check_pulse_limits(ch, r.stamp, r.width, r.relaxed);
+        check_pulse_limits(ch, r.stamp, r.width, r.relaxed, 0);
         // a record whose rise had passed when it was accepted is certainly late
         push_pulse(ch, r.stamp, r.width, r.late_unsure, r.relaxed && !r.late_unsure, probe);
         c.first_train = r.enable;
+        c.slot_train  = r.enable && slot_rule_train(ch, r.select);
         if (r.enable) begin
           c.index = r.select;
           if (load_descriptor(ch)) begin
@@ -673,7 +713,7 @@ package tgen_model_pkg;
                               ch, rise, TRAIN_LEAD));
         end
         c.first_train = 0;
-        check_pulse_limits(ch, rise, tick_t'(descriptor_width(d)), 0);
+        check_pulse_limits(ch, rise, tick_t'(descriptor_width(d)), 0, 1);
         push_pulse(ch, rise, tick_t'(descriptor_width(d)), 0, 0, PROBE_NONE);
         c.last_rise = rise;
         c.remaining--;
@@ -719,6 +759,12 @@ package tgen_model_pkg;
         e          = c.edges[0];
         difference = tick_compare(e.stamp, count);
         if (difference > 0) break;
+        // One pulse slot refills in the clock in which its fall is placed, so
+        // the next rise is placed from the clock after
+        if (PENDING_EDGES == 2 && e.level && c.fall_clock == clock) begin
+          held_rises++;
+          break;
+        end
         bit_index = (difference == 0) ? int'(e.stamp[2:0]) : 0;
         moved     = 0;
         if (bit_index < previous) begin
@@ -756,6 +802,7 @@ package tgen_model_pkg;
         position.push_back(bit_index);
         level_after.push_back(e.level);
         previous = bit_index;
+        if (!e.level) c.fall_clock = clock;
         void'(c.edges.pop_front());
         edges_placed++;
       end

@@ -1255,6 +1255,8 @@ module tgen_tb;
     $display("  %-28s %0d", "launch edge checks", launch_checks);
     $display("  %-28s %0d", "edges placed by model", model.edges_placed);
     $display("  %-28s %0d", "late edges in model", model.late_edges);
+    $display("  %-28s %0d", "pulses beyond period limit", model.slot_pulses);
+    $display("  %-28s %0d", "rises held for the slot", model.held_rises);
     $display("  %-28s %0d", "reloads", model.reload_count);
     $display("  %-28s %0d", "records accepted", model.records_accepted);
     $display("  %-28s %0d", "dropped, reserved bits", model.records_dropped_reserved);
@@ -1424,6 +1426,88 @@ module tgen_tb;
     endcase
   endfunction
 
+  // -------------------------------------------------------------------------
+  // Trains beyond the period limit of one pulse slot
+  // -------------------------------------------------------------------------
+  // Descriptors 48 to 55 of every channel hold trains of 8 to 31 ticks, each
+  // rise less than 16 ticks after the rise before it or less than 8 ticks
+  // after the fall before it
+  task automatic slot_descriptors();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int periods [3];
+      int period;
+      queue_descriptor(ch, 48, pack_descriptor(8, 4, 16, 0));
+      // every rise after the first shares the word of the fall before it
+      queue_descriptor(ch, 49, pack_descriptor(8, 7, 12, 0));
+      queue_descriptor(ch, 50, pack_descriptor(8, random_range(1, 7), random_range(1, 24), 0));
+      queue_descriptor(ch, 51, pack_descriptor(random_range(9, 15), random_range(1, 8), random_range(2, 20), 0));
+
+      // chained segments of 4 clocks or more, each width below both periods
+      for (int i = 0; i < 3; i++) periods[i] = random_range(8, 15);
+      for (int i = 0; i < 3; i++) begin
+        int next_period;
+        int shortest;
+        next_period = i < 2 ? periods[i + 1] : periods[i];
+        shortest    = periods[i] < next_period ? periods[i] : next_period;
+        queue_descriptor(ch, 52 + i, pack_descriptor(periods[i], random_range(1, shortest - 1),
+                         random_range((SEGMENT_MIN + periods[i] - 1) / periods[i], 8), i < 2));
+      end
+
+      // longer periods with less than 8 ticks from each fall to the next rise
+      period = random_range(16, 31);
+      queue_descriptor(ch, 55, pack_descriptor(period, random_range(period - 7, period - 1), random_range(2, 12), 0));
+    end
+    write_descriptor_batch();
+  endtask
+
+  task automatic slot_trains();
+    int     first [6];
+    longint open_before;
+    longint held_before;
+    longint slot_before;
+    slot_descriptors();
+    first       = '{48, 49, 50, 51, 52, 55};
+    open_before = words_any + words_mono + words_order;
+    held_before = model.held_rises;
+    slot_before = model.slot_pulses;
+
+    for (int round = 0; round < 12; round++) begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        int index;
+        int period;
+        int phase;
+        index  = first[(ch + round) % 6];
+        period = descriptor_period(model.descriptor[ch][index]);
+        // rounds 0, 3, 6 and 9 start every train on tick 0 of a clock
+        phase  = round % 3 == 0 ? 0 : random_range(0, 7);
+        send_lead(ch, 8 * random_range(44, 52) + phase, tick_t'(random_range(1, period - 1)), index, 1);
+        // a second record waits behind the train on odd rounds
+        if (round % 2 == 1) begin
+          index  = first[(ch + round + 1) % 6];
+          period = descriptor_period(model.descriptor[ch][index]);
+          phase  = round % 3 == 0 ? 0 : random_range(0, 7);
+          send_lead(ch, 8 * 136 + phase, tick_t'(random_range(1, period - 1)), index, 1);
+        end
+      end
+      wait_quiet(3000);
+
+      // LATE shows which trains placed a rise late
+      axi_check(ADDR_LATE);
+      axi_write(ADDR_LATE, 32'hFFFF_FFFF);
+      axi_check(ADDR_LATE);
+      scenario_checks++;
+    end
+
+    // Every word of these trains is predicted, none left open
+    if (words_any + words_mono + words_order != open_before) begin
+      model.fail($sformatf("%0d words of the slot trains were not checked exactly",
+                           words_any + words_mono + words_order - open_before));
+    end
+    require("pulses beyond period limit", model.slot_pulses - slot_before, 2000);
+    require("rises held for the slot", model.held_rises - held_before, 400);
+    require("slot rises not held", model.slot_pulses - slot_before - model.held_rises + held_before, 800);
+  endtask
+
   task automatic test_trains();
     int r4_channels [6];
     int r5_channels [4];
@@ -1519,8 +1603,10 @@ module tgen_tb;
       wait_quiet(400);
     end
     axi_check(ADDR_LATE);
+
+    slot_trains();
     require("arming checks", arm_checks, 30);
-    finish_test(20000, 2000, 4);
+    finish_test(40000, 8000, 28);
   endtask
 
   // =========================================================================
