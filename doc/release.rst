@@ -99,10 +99,14 @@ and 14) is committed with each run record in ``runs/``.
 * ``PENDING_EDGES`` = 2. Each channel holds two pending edges, which
   places every edge exactly for trains with a period of 16 ticks or more
   and at least 8 ticks from each fall to the next rise (Cowfish-TGEN
-  interface, section 5.4). Shorter periods set ``LATE``. One pulse a clock
-  (8-tick trains) needs ``PENDING_EDGES`` = 4, and two pulses a clock
-  (4-tick trains) need 6, whose 219,366 cells after synthesis exceed the
-  size ceiling.
+  interface, section 5.4). Faster trains with periods of 8 to 31 ticks
+  follow the hold of Cowfish-TGEN interface, section 5.5. A rise in the
+  word of the fall before it is placed at bit 0 of the next word and sets
+  ``LATE``, and its pulse is shortened, down to no width. No edge is
+  dropped or reordered. One pulse a clock at every phase and width (8-tick
+  trains) needs ``PENDING_EDGES`` = 4, and two pulses a clock (4-tick
+  trains) need 6, whose 219,366 cells after synthesis exceed the size
+  ceiling.
 * Size. The first estimate was about 50,000 instances. At
   ``PENDING_EDGES`` = 2 the block has 119,063 cells after synthesis
   (run S01), mostly flip-flops, each with an inverter and an enable gate
@@ -140,10 +144,12 @@ section 7):
   compare with 4: proved equivalent at every output of the bank, with its
   inputs free, by ``make mutant-equiv``, from a start of zeros.
 * ``tgen_channel.sv:678``, ``rise_close`` offset term stuck at 0
-  (mutant 108): open. It differs only for trains of period 8 to 15 ticks,
-  outside the rate limit of ``PENDING_EDGES`` = 2, so no run of the bench
-  has it. 272 single-descriptor trains at periods of 16 to 32 ticks gave
-  identical words on both, which is not a proof.
+  (mutant 108): open at release 1.0, since it differs only for trains of
+  period 8 to 15 ticks, beyond the period limit of ``PENDING_EDGES`` = 2.
+  The trains run has since gained rounds of such trains, checked exactly
+  against Cowfish-TGEN interface, section 5.5, and caught it when
+  sign-off's bench and mutant checks were run again (Cowfish-TGEN test
+  plan, sections 3.6 and 7). The full sign-off was not repeated.
 
 3.3 Timing models
 -----------------

@@ -23,7 +23,9 @@ The checks below are made in every run, at every clock.
 
 * Every ``ser_data`` word is compared with the model. Beyond the rate
   limits a channel's words are checked against every placement that the
-  placement rule allows. A record whose rise lies before its arming bound
+  placement rule allows, except for trains of Cowfish-TGEN interface,
+  section 5.5, whose words the model predicts exactly with the hold of one
+  pulse slot. A record whose rise lies before its arming bound
   (clock a+12) leaves its channel's words open up to that bound, except
   that a rise already passed at acceptance must give all-low or all-high
   words.
@@ -46,8 +48,9 @@ link run).
 ======
 
 The runs are listed below with the sections of Cowfish-TGEN interface that
-each one covers. All twelve together simulate in 2.3 s on the RTL, as
-sign-off measures it.
+each one covers. All twelve together simulated in 4.2 s on the RTL in
+sign-off's bench check at commit c27e998, on a loaded machine (2.3 s before
+the trains run gained the rounds of section 3.6).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +66,9 @@ sign-off measures it.
    * - ``test=trains``
      - chained 4-clock segments in every slot phase, odd repeat counts, the
        example train of section 5.2, a chain wrapping from 63 to 0, a train
-       ended by repeat 0, arming at a+12 and the first train pulse at a+24
-     - 4.4, 5.1 to 5.4
+       ended by repeat 0, arming at a+12 and the first train pulse at a+24,
+       trains beyond the period limit (this plan, section 3.6)
+     - 4.4, 5.1 to 5.5
    * - ``test=contention``
      - configuration accesses against 4-clock and 8-clock segments on every
        bank and slot phase, access latency within one slot rotation
@@ -230,12 +234,64 @@ and their order are given in Cowfish-TGEN integration notes, section 9.
 The simulation has no cell delays, so shift timing rests on sign-off's
 timing of mode ``shift``.
 
+3.6 Trains beyond the period limit
+----------------------------------
+
+The trains run ends with 12 rounds of trains that break the period limit
+of ``PENDING_EDGES`` = 2 (Cowfish-TGEN interface, section 5.5), and their
+words and late flags are checked exactly against the model. The
+descriptors below are written for every channel. Where a range is given,
+the seed draws the value for each channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 34 26
+
+   * - Descriptor
+     - Period (ticks)
+     - Width (ticks)
+     - Repeat
+   * - 48
+     - 8
+     - 4
+     - 16
+   * - 49
+     - 8
+     - 7
+     - 12
+   * - 50
+     - 8
+     - 1 to 7
+     - 1 to 24
+   * - 51
+     - 9 to 15
+     - 1 to 8
+     - 2 to 20
+   * - 52 to 54, chained
+     - 8 to 15 each
+     - below its own and the next period
+     - 4 clocks a segment or more, up to 8 pulses
+   * - 55
+     - 16 to 31
+     - 1 to 7 below the period
+     - 2 to 12
+
+Each round sends every channel a record that starts one of these trains,
+with its own pulse narrower than the first period and its first rise 44
+to 52 clocks after acceptance. The first rise is on tick 0 of a clock in
+rounds 0, 3, 6 and 9 and on a random tick otherwise. Odd rounds send a
+second record 136 clocks ahead, which waits in the head register behind
+the train. After each round ``LATE`` is read, cleared and read again, so
+each channel's flag is checked once set and once clear. The run fails if
+any word of these trains is left open, or if it sees fewer than 2,000
+pulses beyond the limit, 400 held rises or 800 rises not held.
+
 4 Self-tests
 ============
 
 Each check added or tightened here was seen to fail on a bad input. The
-bad inputs are copies of the RTL outside the repository, and the results
-are listed below.
+bad inputs are copies of the RTL or of the model outside the repository,
+and the results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +316,21 @@ are listed below.
    * - netlists of run P05 from random starts
      - every run fails at clock 2
      - every run passes, except the misses of section 5
+   * - mutant 108, the ``rise_close`` offset term of ``tgen_channel.sv``
+       stuck at 0
+     - every run passes (mutant survived)
+     - ``test=trains`` fails in its rounds beyond the period limit
+       (2,728 errors, the first a train of period 8 and width 4 from
+       tick 0: channel 12 word in clock 9185 is 00000000, expected
+       00001111), and the other eleven runs pass
+   * - model without the hold of one pulse slot
+     - no exact check beyond the limit
+     - ``test=trains`` fails (3,197 errors, first: channel 11 word in
+       clock 9181 is 00000001, expected 11000001)
+   * - model that gives a held rise no late flag
+     - no exact check beyond the limit
+     - ``test=trains`` fails on its ``LATE`` reads (238 errors, first:
+       LATE bit 3 read 1 in clocks 9243 to 9246)
 
 5 Listed misses
 ===============
@@ -318,6 +389,16 @@ clock-mux mutant that survived earlier draws; in this draw the
 mutant-equiv-selftest`` shows that the script finds four mutants that do
 differ at the outputs not equivalent.
 
+Once the trains run had its rounds beyond the period limit (section 3.6),
+``signoff run signoff/tgen.toml --only bench,mutants`` was run again at
+commit c27e998. Every run passed, and the mutant check caught 29 of 30
+mutants over all modules and 19 of 20 in control logic, after setting
+aside 8 by its rule and proving ``tgen_desc_bank.sv:41`` equivalent
+itself. Mutant 108 was in the control draw and was caught by
+``test=trains,seed=1``. The two survivors were ``tgen_desc_bank.sv:94``
+(mutant 4) and ``tgen_desc_bank.sv:102`` (mutant 90), both answered below.
+The proofs were not run again, since the RTL is unchanged.
+
 =============================  ===================================  ====================================================
 Place                          Change                               Answer
 =============================  ===================================  ====================================================
@@ -335,13 +416,13 @@ Place                          Change                               Answer
                                                                     ``make mutant-equiv`` (cases
                                                                     ``config_path_read_issued_next_high`` and
                                                                     ``channel_ignores_idle_data``)
-``tgen_channel.sv:678``        ``rise_close`` offset term stuck 0   open, not equivalent: a train of period 8 ticks,
-                                                                    width 4 and repeat 16 from tick 0 of a clock is
-                                                                    placed exactly by the RTL, while the mutant places
-                                                                    two pulses and sets ``LATE``; every separating
-                                                                    case found has a period of 8 to 15 ticks, outside
-                                                                    the rate limit for ``PENDING_EDGES`` = 2
-                                                                    (interface, section 5.4), so no run has it
+``tgen_channel.sv:678``        ``rise_close`` offset term stuck 0   caught by the rounds of ``test=trains`` beyond the
+                                                                    period limit (section 3.6): a train of period 8
+                                                                    ticks and width 4 from tick 0 of a clock is placed
+                                                                    exactly by the RTL, while the mutant places its
+                                                                    first two pulses, leaves every later word low and
+                                                                    sets ``LATE``; every separating case found has a
+                                                                    period of 8 to 15 ticks
 =============================  ===================================  ====================================================
 
 7.1 Equivalence proofs
@@ -445,7 +526,7 @@ before the first read, and that case was not proved. The RAM proof model
 restates the output register rule of the macro model, so it must follow
 any change to that model. Mutant 4 is made by tying the only reader of
 ``read_issued`` to 1, which has the same effect as a stuck register
-output. Mutant 108 was separated only by simulation of a scratch bench
-against a mutated copy of the RTL. Within the rate limits, 272
-single-descriptor trains at periods of 16 to 32 ticks gave identical
-words and late flags on both, which is not a proof.
+output. Mutant 108 is caught only beyond the period limit. Within the rate
+limits, 272 single-descriptor trains at periods of 16 to 32 ticks gave
+identical words and late flags on the RTL and the mutant, which is not a
+proof.

@@ -69,12 +69,14 @@ check), each with a self-test.
 
 Open, with figures: setup at SS has +0.5 ps of margin on
 `g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`.
-One mutant survivor is open, not equivalent, outside the delivered rate
-(`tgen_channel.sv:678`, doc/test_plan.rst, section 7). Two pulses a
-clock (4-tick trains) need `PENDING_EDGES` = 6, whose 219,366 cells
-exceed the size ceiling; the delivered value 2 runs trains of 16 ticks
-and more at full rate (doc/interface.rst, section 5.4). The known limits
-are listed in doc/release.rst, section 3.
+The mutant survivor that was open at release 1.0 (`tgen_channel.sv:678`)
+is caught by the trains run since it checks trains beyond the period limit
+(Cowfish-TGEN test plan, section 7). Two pulses a clock (4-tick trains)
+need `PENDING_EDGES` = 6, whose 219,366 cells exceed the size ceiling; the
+delivered value 2 runs trains of 16 ticks and more at full rate, and
+faster trains follow the hold of one pulse slot (Cowfish-TGEN interface,
+sections 5.4 and 5.5). The known limits are listed in Cowfish-TGEN
+release note, section 3.
 
 ## Running
 
