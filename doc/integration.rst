@@ -341,25 +341,28 @@ in the abstract. The block routes signals on M1 to M7 and carries power
 only on M8 and M9, so the chip may strap onto the mesh anywhere over the
 block but must route no signal across it.
 
-The power of run P10 on the testbench's sustained workload, at the
-typical corner (0.70 V), as sign-off's power check reads it, is listed
-below. The memories' share comes from their typical-only models and is an
-estimate.
+The power on the testbench's sustained workload, at the typical corner
+(0.70 V), as sign-off's power check reads it, is listed below with the run
+that gave each figure. The memories' share comes from their typical-only
+models and is an estimate.
 
-======================  ==========
-Part                    Power (mW)
-======================  ==========
-Total                   93.3
-Memories (estimate)     66.8
-Clock network           10.1
-Leakage                 1.8
-======================  ==========
+======================  ==========  ====
+Part                    Power (mW)  Run
+======================  ==========  ====
+Total                   93.3        P10
+Memories (estimate)     66.8        P10
+Clock network           10.1        P07
+Leakage                 1.8         P07
+======================  ==========  ====
+
+The records of later runs give no breakdown of the power, so the clock
+network and leakage figures are still those of run P07.
 
 Static drop inside the block is limited to 3% per rail from its M9 pins.
 It is computed with each of the eight descriptor banks at 1.5 mW and each
 of the four FIFO memories at 1.2 mW, 16.8 mW in all, and with the cells at
-the workload's power. Run P10 gave 1.28% (8.95 mV) on VDD and 1.47%
-(10.3 mV) on VSS, with ideal supplies on the 22 M9 straps of each net
+the workload's power. Run P10 gave 1.28% on VDD and 1.47% (10.3 mV)
+on VSS, with ideal supplies on the 22 M9 straps of each net
 (run P05: 1.28% and 1.32%). From run P07 on the grid joins the M1 and M2
 rails by one V1 cut every 0.54 um, where run P05 had one every 36 nm.
 The chip grid's own drop to those straps adds to it, so the chip's budget
@@ -453,8 +456,9 @@ by ``make views-commit``, and each starts with a comment that names the
 make targets. Sign-off compares the committed files with the ones just
 built, and the Liberty figures may differ by 1% or 0.5 ps. Built twice from
 the P05 database, at 4 and at 2 threads, every view came out identical,
-the netlists included. Run P08, built from a clean checkout on another
-machine of the same kind at the same thread count, repeated run P07's
+the netlists included. That test was made on run P05, and no later record
+repeats it. Run P08, built from a clean checkout on another machine of
+the same kind at the same thread count, repeated run P07's
 figures at every stage up to the first hold round on the global routes.
 A clean clone built in another folder gave P08's databases byte for byte
 through the repair after the clock tree, and different ones from the
@@ -537,7 +541,8 @@ are given below with their reasons.
    * - Derates and output loads removed, then timed once
      - ``write_timing_model`` takes its clock-to-output arcs from the
        arrivals that the session already holds. Arrivals timed with the
-       5 fF loads counted each load twice, up to 28 ps at SS.
+       5 fF loads counted each load twice, up to 28 ps at SS on the P05
+       database, a measurement not repeated on later runs.
 
 A rising ``clk_core`` edge only raises ``fwd_clk`` and a falling one only
 lowers it. ``write_timing_model`` gives both arcs a table for the other
@@ -583,8 +588,8 @@ hold analysis than for setup, even with no derate: the kit's cells give
 each input pin a capacitance range, of which early timing takes the low
 end and late timing the high end, so the block's clock tree and output
 paths are faster on the early side (about 23 ps of clock latency at SS at
-the output registers), and an output fed by several registers arrives
-first from the nearest. A model read for hold analysis with the late
+the output registers on run P08's tree database), and an output fed by
+several registers arrives first from the nearest. A model read for hold analysis with the late
 arrivals would show the data later than it comes, which hides hold
 misses at the chip. Each corner therefore has two models from the same
 measurement: ``tgen_slow.lib`` and ``tgen_fast.lib`` hold the late
@@ -648,8 +653,11 @@ scan_clk    ``u_timebase_lane_2/count[35]$_SDFF_PP0_/CLK``
 Sign-off itself reads the block's files and picks the register at each
 corner alone, so its budgets can differ from the views' by the difference
 between those registers' latencies. Read alone on the P05 database at SS,
-with the SPEF, ``tgen_func.sdc`` gives a worst setup slack of +0.5 ps and a
-worst hold slack of -68.8 ps, the figures of the sign-off of run P05.
+with the SPEF, that run's ``tgen_func.sdc`` gave a worst setup slack of
++0.5 ps and a worst hold slack of -68.8 ps, the figures of the sign-off of
+run P05. This check was made on run P05 only and was not repeated on later
+runs, so the views of run P10 have not been timed alone against its
+sign-off.
 
 13 Model accuracy and margins
 =============================
@@ -669,7 +677,8 @@ setup arc removed from the late model and one clock-to-output arc made
 20 ps late in both, which must add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
 ``test_mode`` and the unused ``axi_wstrb`` inputs are left out.
 
-The largest differences on the P10 database are listed below (ps). A
+The largest differences on the P10 database, from the comparison made in
+the release run, are listed below (ps). A
 positive figure means that the model makes the path look better than
 flat timing does.
 
