@@ -101,11 +101,11 @@ and 14) is committed with each run record in ``runs/``.
   and at least 8 ticks from each fall to the next rise (Cowfish-TGEN
   interface, section 5.4). Shorter periods set ``LATE``. One pulse a clock
   (8-tick trains) needs ``PENDING_EDGES`` = 4, and two pulses a clock
-  (4-tick trains) need 6, whose 219,366 cells after synthesis exceed the
-  size ceiling.
+  (4-tick trains) need 6, whose 219,366 cells after synthesis (run S01)
+  exceed the size ceiling.
 * Size. The first estimate was about 50,000 instances. At
   ``PENDING_EDGES`` = 2 the block has 119,063 cells after synthesis
-  (run S01), mostly flip-flops, each with an inverter and an enable gate
+  (run P10), mostly flip-flops, each with an inverter and an enable gate
   in ASAP7. The final layout of run P10 holds 124,166 placed cells with
   18,110 um2 of standard-cell area, and sign-off reads a utilization of
   57.8%; the other figures are in the README's target table.

@@ -33,16 +33,16 @@ gave alike, as runs/P10_closure.rst and runs/release_1.0.rst record.
 |---|---|---|---|
 | Core clock | 888.9 ps at SS, 5% OCV, 27 ps setup uncertainty | routed, extracted, sign-off: +0.5 ps at SS, +4.8 ps at TT, +4.3 ps at FF, `ser_data` against its forwarded clock included | P10 |
 | Hold | 8 ps uncertainty, SS and FF | sign-off: +3.1 ps (SS) and +4.7 ps (FF) in mode func, +2.5 ps (SS) and +3.4 ps (FF) in mode shift, +7.5 ps or more at TT; `ser_data` output hold met at every corner | P10 |
-| Records accepted | 1.0 a clock | 1.0 | bench `test=workload` |
-| Output rate | 288 Gb/s (256 bits a clock) | 256 bits a clock checked against the model, 288 Gb/s | bench `test=workload` |
-| Tick-to-pin latency | constant, at most 5 clocks | 5 clocks on every channel (asserted) | bench, every run |
-| Arming | at most 12 clocks after acceptance | placed exactly at 12 clocks on every channel | bench `test=trains` |
-| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2; 124,166 placed cells and 18,110 um2 of standard cells on the final layout (sign-off) | P10, S01 |
-| Utilization | 52% at the start | 52.00% at the floorplan, 57.8% of the core at the end (sign-off) | P10 |
+| Records accepted | 1.0 a clock | 1.0 | P10, bench `test=workload` |
+| Output rate | 288 Gb/s (256 bits a clock) | 256 bits a clock checked against the model, 288 Gb/s | P10, bench `test=workload` |
+| Tick-to-pin latency | constant, at most 5 clocks | 5 clocks on every channel (asserted) | P10, bench, every run |
+| Arming | at most 12 clocks after acceptance | placed exactly at 12 clocks on every channel | P10, bench `test=trains` |
+| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2; 124,166 placed cells and 18,110 um2 of standard cells on the final layout (sign-off) | P10 |
+| Utilization | 52% at the start | 52.00% at the floorplan (run P05, not recorded for later runs), 57.8% of the core at the end (sign-off) | P10, P05 |
 | Outline (fixed at RTL freeze) | 5:1 strip | core 466.182 x 92.880 um, die 470.502 x 97.200 um | P10 |
 | Signal layers | M1 to M7, M8 and M9 power only | flow settings, placed database and sign-off's routing check | P10 |
 | clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 257.4 to 326.4 ps, memories 272.4 to 284.9 ps, skew 69.0 ps at SS (clock report) | P10 |
-| Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.6 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes (flow report) | P10, P07 |
+| Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.6 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes of run P07 (flow report, not recorded for later runs) | P10, P07 |
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.7 ps at SS and 0.8 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P10 |
 | SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final`) | P10 |
 | Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P10 |
@@ -67,14 +67,14 @@ report, clock report, scan shift simulation, SLVT share, four-state
 check, mutant equivalence proofs, Liberty comparison, route memory
 check), each with a self-test.
 
-Open, with figures: setup at SS has +0.5 ps of margin on
+Open, with figures: in run P10 setup at SS has +0.5 ps of margin on
 `g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`.
 One mutant survivor is open, not equivalent, outside the delivered rate
 (`tgen_channel.sv:678`, doc/test_plan.rst, section 7). Two pulses a
 clock (4-tick trains) need `PENDING_EDGES` = 6, whose 219,366 cells
-exceed the size ceiling; the delivered value 2 runs trains of 16 ticks
-and more at full rate (doc/interface.rst, section 5.4). The known limits
-are listed in doc/release.rst, section 3.
+(run S01) exceed the size ceiling; the delivered value 2 runs trains of
+16 ticks and more at full rate (doc/interface.rst, section 5.4). The
+known limits are listed in doc/release.rst, section 3.
 
 ## Running
 
