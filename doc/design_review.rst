@@ -78,7 +78,8 @@ covers it. Test names are those of the testbench runs.
      - high
      - The gate is enabled while the core reset is asserted.
      - ``test=core_reset``, the four-state check ``scripts/fourstate.sh``,
-       and sign-off's gate simulation from random starts (not yet run)
+       and sign-off's gate simulation from random starts (passing from run
+       P06 on)
    * - R7
      - A FIFO read during the eight credit pulses after reset, or a dropped
        record in the same clock as a read, merges two credits into one
@@ -163,7 +164,7 @@ covers it. Test names are those of the testbench runs.
        shortest full-rate period is 8 ticks with 4, and 16 ticks with the
        delivered 2 (Cowfish-TGEN interface, section 5.4). Two pulses a
        clock stay open, because the value 6 synthesizes to 219,366 cells,
-       over the size ceiling (the synthesis record in ``runs/``).
+       over the size ceiling (run S01).
      - ``test=workload`` (at the limit), ``test=late`` (periods of 2 to
        15 ticks, beyond it)
    * - S2

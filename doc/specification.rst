@@ -282,11 +282,11 @@ base.
 and is even from 2 to 6. It is set, after the first synthesis at full
 size, to the value whose instance count comes nearest the
 50,000-instance estimate. The counts measured at each value are given in
-the synthesis record in ``runs/`` (119,437, 124,467 and 219,366 cells for
-2, 4 and 6), so the RTL default is 2. The size limit of 100,000 cells is
-twice the estimate and sign-off accepts 1.5 times it, so the count is
-reported against the estimate and not against that ceiling. Cowfish-TGEN
-interface, section 5.4, gives the rate limits for each value.
+the synthesis record in ``runs/`` (run S01: 119,437, 124,467 and 219,366
+cells for 2, 4 and 6), so the RTL default is 2. The size limit of 100,000
+cells is twice the estimate and sign-off accepts 1.5 times it, so the
+count is reported against the estimate and not against that ceiling.
+Cowfish-TGEN interface, section 5.4, gives the rate limits for each value.
 
 3 Clocks, resets and modes
 ==========================
@@ -380,15 +380,14 @@ the core is 16,741.5 / 0.52 = 32,195 um2, and a 5:1 strip of that area is
 and the width then carries the exact area on the 0.054 um site grid,
 32,195 / 79.92 = 402.84 um. The die adds 2.16 um on every side, so it is
 407.16 x 84.24 um. The outline is recomputed in the same way from the
-measured cell area of the first synthesis, in the synthesis record in
-``runs/``, and is fixed at RTL freeze. The figures of sections 4.2 and
-4.3 are those of the estimate, with W the core width and positions from
-the core origin, except the macro table, which gives the placement of run
-P02.
+measured cell area of the synthesized RTL, and is fixed at RTL freeze.
+The figures of sections 4.2 and 4.3 are those of the estimate, with W the
+core width and positions from the core origin, except the macro table,
+which gives the placement of run P02.
 
-The first synthesis at ``PENDING_EDGES`` = 2 gave 15,773 um2 of cells, 1.58
-times the estimate. The same rule then gives a core of 466.182 x 92.880 um
-(5.02:1) and a die of 470.502 x 97.200 um (run P02).
+The synthesis of run P02 at ``PENDING_EDGES`` = 2 gave 15,773 um2 of cells,
+1.58 times the estimate. The same rule then gives a core of
+466.182 x 92.880 um (5.02:1) and a die of 470.502 x 97.200 um (run P02).
 
 4.2 Channel columns and lane groups
 -----------------------------------
