@@ -403,8 +403,10 @@ machine, and the second run was made on a loaded machine.
      - 1 s
      - 1 s
 
-``make mutant-equiv`` takes 2 to 5 minutes. Each proof has a limit of
-1200 s, after which it counts as undecided and fails.
+``make mutant-equiv`` took 2 to 5 minutes in those two runs. The case
+``desc_bank_cfg_wait_compare_bit0_low`` was added after them, and its
+proof time is not recorded. Each proof has a limit of 1200 s, after which
+it counts as undecided and fails.
 
 7.2 Self-test
 -------------
