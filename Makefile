@@ -490,11 +490,12 @@ estimate-compare: $(ROUTE)/5_1_global.odb $(ROUTE)/5_2_route.odb
 	@status=0; pids=""; \
 	for mode in func shift; do \
 	  PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=flow \
-	    COMPARE_PARASITICS=global COMPARE_MODE=$$mode COMPARE_OUTPUT=$(ESTIMATE)/flow_global_$$mode.txt \
+	    COMPARE_PARASITICS=global COMPARE_SPEF=$(ROUTE)/reports/global_estimate.spef \
+	    COMPARE_MODE=$$mode COMPARE_OUTPUT=$(ESTIMATE)/flow_global_$$mode.txt \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl > $(ESTIMATE)/logs/flow_global_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	  for corner in slow fast; do \
 	    PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=signoff \
-	      COMPARE_PARASITICS=global COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
+	      COMPARE_PARASITICS=global COMPARE_SPEF=$(ROUTE)/reports/global_estimate.spef COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
 	      COMPARE_OUTPUT=$(ESTIMATE)/signoff_global_$${mode}_$$corner.txt \
 	      openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
 	      > $(ESTIMATE)/logs/signoff_global_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \

@@ -170,7 +170,9 @@ check_antennas -report_file $stage_dir/reports/antenna_global.rpt
 # Timing on global wires
 # ===========================================================================
 
-estimate_parasitics -global_routing
+# The estimate is kept, one SPEF a corner, for the comparison with the
+# extracted timing of the detailed route (make estimate-compare).
+estimate_parasitics -global_routing -spef_file $stage_dir/reports/global_estimate.spef
 report_corners global_route
 report_clock_structure global_route [north_port_registers]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end \

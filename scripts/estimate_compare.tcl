@@ -45,10 +45,19 @@ switch -- $view {
     }
 }
 
+# The global-route stage writes its estimate as one SPEF a corner
 switch -- $parasitics {
-    global    { estimate_parasitics -global_routing }
-    extracted { read_layout_parasitics $::env(COMPARE_SPEF) }
-    default   { error "estimate_compare: unknown parasitics $parasitics" }
+    global {
+        foreach corner $::loaded_corners {
+            read_spef -corner $corner [file rootname $::env(COMPARE_SPEF)]_$corner.spef
+        }
+    }
+    extracted {
+        read_layout_parasitics $::env(COMPARE_SPEF)
+    }
+    default {
+        error "estimate_compare: unknown parasitics $parasitics"
+    }
 }
 report_corners "estimate_compare $view $parasitics $mode"
 
