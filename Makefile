@@ -527,6 +527,18 @@ estimate-compare-selftest:
 	  echo "estimate-compare-selftest: an unparsed slack was not caught"; exit 1; \
 	fi
 
+# The final layout timed with each constraint view alone, for comparison
+# with sign-off's slack, which reads the block's own constraints
+.PHONY: views-alone
+views-alone: $(FINAL)/6_final.odb $(VIEWS)/tgen.spef $(VIEWS)/tgen_func.sdc $(VIEWS)/tgen_shift.sdc
+	@mkdir -p $(VIEWS)/alone
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl VIEW_DB=$(FINAL)/6_final.odb VIEW_SPEF=$(VIEWS)/tgen.spef \
+	    VIEW_SDC=$(VIEWS)/tgen_$$mode.sdc VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_FOLDER=$(VIEWS)/alone \
+	    $(OPENROAD) scripts/views_alone.tcl > $(VIEWS)/alone/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^views_alone' $(VIEWS)/alone/$${mode}_$$corner.log || { echo "views-alone: no figure in $(VIEWS)/alone/$${mode}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+
 # Document includes from a run, named by RUN
 pin-map: $(FINAL)/6_final.odb
 	$(if $(RUN),,$(error name the run that made the database, for example RUN=P05))
