@@ -272,23 +272,90 @@ mutant-equiv-selftest:
 SIGNOFF_CONFIG := signoff/tgen.toml
 SIGNOFF_CORES  ?= 4
 
-# The function checks run beside the flow; both must pass.
+CI          := $(BUILD)/ci
+CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
+               check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
+               check-route-memory-selftest early
+CI_FUNCTION := lock,design,bench,coverage,mutants
+
+.PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
+
+# Every step runs in a make of its own with -k, so that all steps that can
+# run do, and every failure is counted once the last step has ended. A step
+# whose prerequisite failed did not run, and counts as failed.
 ci:
-	@mkdir -p $(BUILD)/ci
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out $(BUILD)/ci/function > $(BUILD)/ci/function.log 2>&1 & function_job=$$!; \
-	status=0; \
-	$(MAKE) --no-print-directory place THREADS=$(THREADS) || status=1; \
-	wait $$function_job || status=1; \
-	cat $(BUILD)/ci/function.log; \
+	@rm -rf $(CI)
+	@mkdir -p $(CI)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_CHECKS) settings synth) $(addprefix ci-,$(CI_CHECKS)) || status=1; \
+	for report in function size early; do \
+	  if [ -f $(CI)/$$report.log ]; then echo; cat $(CI)/$$report.log; fi; \
+	done; \
+	echo; \
+	grep -h -E '^(setup|hold) ' $(PLACE)/reports/func.rpt $(PLACE)/reports/shift.rpt || status=1; \
+	passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if [ -f $(CI)/$$check.pass ]; then \
+	    passed=$$((passed + 1)); \
+	  elif [ -f $(CI)/$$check.log ]; then \
+	    failed=$$((failed + 1)); echo "ci: $$check failed, see $(CI)/$$check.log"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$check did not run"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || status=1; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence and route memory checks with their self-tests, size and early sign-off passed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest check-chains-selftest check-vt check-vt-selftest fourstate \
-	  mutant-equiv mutant-equiv-selftest check-route-memory-selftest
-	signoff run $(SIGNOFF_CONFIG) --only size -j $(SIGNOFF_CORES) --out $(BUILD)/ci/size
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE)/3_placed.odb -j $(SIGNOFF_CORES) --out $(BUILD)/ci/early
-	@grep -h -E '^(setup|hold) ' $(PLACE)/reports/func.rpt $(PLACE)/reports/shift.rpt
-	@echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence and route memory checks with their self-tests, size and early sign-off passed"
-	@echo "ci: 13 passed, 0 failed"
+
+# One step: name and command. The command's output goes to the step's own
+# log, whose last lines are printed with the step's name if it fails.
+define ci_step
+ci-$(1):
+	@echo "ci: $(1) started"
+	@start=$$$$(date +%s); status=0; \
+	{ $(2); } > $(CI)/$(1).log 2>&1 || status=$$$$?; \
+	seconds=$$$$(($$$$(date +%s) - start)); \
+	if [ $$$$status -ne 0 ]; then \
+	  tail -n 30 $(CI)/$(1).log | sed 's/^/$(1): /'; \
+	  echo "ci: $(1) failed with exit $$$$status after $$$$seconds s"; \
+	  exit 1; \
+	fi; \
+	echo $$$$seconds > $(CI)/$(1).pass; \
+	echo "ci: $(1) passed in $$$$seconds s"
+endef
+
+# Sub-makes take what an earlier step built as it stands (-o), so that no
+# two of them rewrite the same stamp at once.
+CI_PLATFORM := $(BUILD)/synth/platform.tcl
+CI_NETLIST  := $(BUILD)/synth/1_synth.v
+CI_PLACED   := $(PLACE)/3_placed.odb
+CI_MAKE     := $$(MAKE) --no-print-directory
+
+# Flow
+$(eval $(call ci_step,settings,$(CI_MAKE) $(CI_PLATFORM)))
+$(eval $(call ci_step,synth,$(CI_MAKE) -o $(CI_PLATFORM) $(CI_NETLIST)))
+$(eval $(call ci_step,place,$(CI_MAKE) -o $(CI_PLATFORM) -o $(CI_NETLIST) place))
+ci-synth: ci-settings
+ci-place: ci-synth
+
+# Sign-off
+$(eval $(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $$(CI_FUNCTION) -j $$(SIGNOFF_CORES) --out $(CI)/function))
+$(eval $(call ci_step,size,signoff run $(SIGNOFF_CONFIG) --only size -j $$(SIGNOFF_CORES) --out $(CI)/size))
+$(eval $(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $$(SIGNOFF_CORES) --out $(CI)/early))
+ci-size: ci-synth
+ci-early: ci-place
+
+# Placed design
+$(eval $(call ci_step,check-floorplan,$(CI_MAKE) -o $(CI_PLACED) check-floorplan))
+$(eval $(call ci_step,check-vt,$(CI_MAKE) -o $(CI_PLACED) check-vt))
+ci-check-floorplan ci-check-vt: ci-place
+
+# Self-tests and RTL checks
+$(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest,\
+  $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
+$(foreach check,fourstate mutant-equiv mutant-equiv-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
+ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest: ci-settings
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
