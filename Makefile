@@ -280,16 +280,17 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
 
-# Every step runs in a make of its own with -k, so that all steps that can
-# run do, and every failure is counted once the last step has ended. A step
-# whose prerequisite failed did not run, and counts as failed.
+# The steps run side by side in a make of their own with -k, so that every
+# step that can run does, and each failure is counted once the last step has
+# ended. A step whose prerequisite failed did not run, and counts as failed.
+# Their logs are printed in order at the end.
 ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(words $(CI_CHECKS) settings synth) $(addprefix ci-,$(CI_CHECKS)) || status=1; \
-	for report in function size early; do \
-	  if [ -f $(CI)/$$report.log ]; then echo; cat $(CI)/$$report.log; fi; \
+	for step in settings synth $(CI_CHECKS); do \
+	  if [ -s $(CI)/$$step.log ]; then printf '\n%s\n' "---- $$step"; cat $(CI)/$$step.log; fi; \
 	done; \
 	echo; \
 	grep -h -E '^(setup|hold) ' $(PLACE)/reports/func.rpt $(PLACE)/reports/shift.rpt || status=1; \
