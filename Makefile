@@ -327,15 +327,20 @@ ci-$(1):
 endef
 
 # Sub-makes take what an earlier step built as it stands (-o), so that no
-# two of them rewrite the same stamp at once.
+# two of them rewrite the same stamp at once. Within a step, make stops at
+# the first error (-S), as it does outside CI.
 CI_PLATFORM := $(BUILD)/synth/platform.tcl
 CI_NETLIST  := $(BUILD)/synth/1_synth.v
 CI_PLACED   := $(PLACE)/3_placed.odb
-CI_MAKE     := $$(MAKE) --no-print-directory
+CI_MAKE     := $$(MAKE) --no-print-directory -S
 
 # Flow
-$(eval $(call ci_step,settings,$(CI_MAKE) $(CI_PLATFORM)))
-$(eval $(call ci_step,synth,$(CI_MAKE) -o $(CI_PLATFORM) $(CI_NETLIST)))
+# ORFS's synthesis rule names two outputs without grouping them, so with
+# jobs to spare it runs Yosys twice at once in the same folder, where one
+# session can read the mem.json that the other is still writing. Both ORFS
+# steps therefore run with one job.
+$(eval $(call ci_step,settings,$(CI_MAKE) -j1 $(CI_PLATFORM)))
+$(eval $(call ci_step,synth,$(CI_MAKE) -j1 -o $(CI_PLATFORM) $(CI_NETLIST)))
 $(eval $(call ci_step,place,$(CI_MAKE) -o $(CI_PLATFORM) -o $(CI_NETLIST) place))
 ci-synth: ci-settings
 ci-place: ci-synth
