@@ -82,11 +82,43 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage,
-mutants) beside synthesis and placement, then the floorplan, scan chain,
-SLVT, four-state, mutant equivalence and route memory checks with their
-self-tests, sign-off's size check and `signoff run --early` on the placed
-database. From a clean clone it takes about 30 minutes on 15 cores.
+It runs thirteen checks as the steps of one make, each as soon as its
+inputs stand. Sign-off's function checks (lock, design, bench, coverage,
+mutants), the four-state and mutant equivalence checks and the self-tests
+of the floorplan, scan chain, SLVT, mutant equivalence and route memory
+checks start beside synthesis. Sign-off's size check starts when
+synthesis ends, and placement runs on through the placed database with
+the reports of both modes. The floorplan and SLVT checks and `signoff
+run --early` then run together on the placed database. Each step writes
+its log to build/tgen/ci/, prints the end of it if it fails, and is
+printed whole after the last step. Every step runs to its end, and CI
+fails when any step failed or could not run.
+
+A clean clone of commit f704b13 took 18.4 minutes (1,106 s) under
+`bash .ci/run` with an empty home folder on 15 cores, on 2026-12-27.
+Other layout builds ran on the machine meanwhile. The one-minute load
+average, CI's own steps included, lay between 4 and 23 and was 11 on
+average. The run's step times are listed below.
+
+| Step | Starts | Time, s |
+|---|---|---|
+| Synthesis | at once | 317 |
+| Placement with both mode reports | after synthesis | 607 |
+| `signoff run --early` | after placement | 180 |
+| Sign-off function checks | at once | 578 |
+| Mutant equivalence | at once | 320 |
+| Four-state check and its self-test | at once | 277 |
+| Sign-off size check | after synthesis | 46 |
+| Floorplan check | after placement | 24 |
+| SLVT check and the other self-tests | at once or after placement | 8 or less each |
+
+Synthesis, placement and the early sign-off make the critical path, and
+threads shorten it little. Global placement kept two to three cores busy
+and took as long at 10 threads as at 6. Global placement, scan stitching
+and detailed placement gave byte-identical databases at both counts, and
+three clean CI runs at 6 threads placed the design byte for byte alike.
+CI keeps `THREADS=6` and `SIGNOFF_CORES=4`, which hold the steps that run
+together within the 15 cores.
 
 The whole block, from a clean checkout to GDS, hand-off views and
 sign-off, as release 1.0 was built and signed off:
