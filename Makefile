@@ -308,7 +308,7 @@ SIGNOFF_CORES  ?= 4
 CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
-               check-route-memory-selftest early
+               check-route-memory-selftest estimate-compare-selftest early
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
@@ -338,7 +338,7 @@ ci:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] || status=1; \
-	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence and route memory checks with their self-tests, size and early sign-off passed"; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory and estimate comparison checks with their self-tests, size and early sign-off passed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
@@ -393,7 +393,7 @@ ci-check-floorplan ci-check-vt: ci-place
 # Self-tests and RTL checks
 $(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest,\
   $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
-$(foreach check,fourstate mutant-equiv mutant-equiv-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
+$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
 ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest: ci-settings
 
 clean:

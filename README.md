@@ -84,11 +84,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs thirteen checks as the steps of one make, each as soon as its
+It runs fourteen checks as the steps of one make, each as soon as its
 inputs stand. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
-of the floorplan, scan chain, SLVT, mutant equivalence and route memory
-checks start beside synthesis. Sign-off's size check starts when
+of the floorplan, scan chain, SLVT, mutant equivalence, route memory and
+estimate comparison checks start beside synthesis. Sign-off's size check starts when
 synthesis ends, and placement runs on through the placed database with
 the reports of both modes. The floorplan and SLVT checks and `signoff
 run --early` then run together on the placed database. Each step writes
