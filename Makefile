@@ -612,6 +612,12 @@ views-alone: $(FINAL)/6_final.odb $(VIEWS)/tgen.spef $(VIEWS)/tgen_func.sdc $(VI
 	  grep -h '^views_alone' $(VIEWS)/alone/$${mode}_$$corner.log || { echo "views-alone: no figure in $(VIEWS)/alone/$${mode}_$$corner.log"; status=1; }; \
 	done; done; exit $$status
 
+# Wall time and peak memory of every stage of the build, from the time
+# files that the steps leave
+.PHONY: stage-times
+stage-times:
+	$(PYTHON_EXE) scripts/stage_times.py $(BUILD)
+
 # Document includes from a run, named by RUN
 pin-map: $(FINAL)/6_final.odb
 	$(if $(RUN),,$(error name the run that made the database, for example RUN=P05))
@@ -704,9 +710,10 @@ SIGNOFF_FLAGS ?=
 # target fails if either fails.
 signoff: final views
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
+	$(TIMER) -o $(BUILD)/signoff/signoff.time signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 || status=1; \
+	$(TIMER) -o $(BUILD)/signoff/scripts.time $(MAKE) --no-print-directory -k signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 || status=1; \
 	wait $$signoff_job || status=1; \
 	cat $(BUILD)/signoff/scripts.log; \
 	tail -n 60 $(BUILD)/signoff/signoff.log; \
