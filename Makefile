@@ -552,7 +552,8 @@ liberty-compare-selftest: views
 # the flow's repair view and sign-off's view on the global routes, and
 # sign-off's view on the extracted detailed route, every endpoint of each
 # mode and corner, then the worst 200 of each check side by side
-ESTIMATE := $(BUILD)/estimate
+ESTIMATE     := $(BUILD)/estimate
+COMPARE_JOBS ?= 4
 
 .PHONY: estimate-compare estimate-compare-selftest
 estimate-compare: $(ROUTE)/5_1_global.odb $(ROUTE)/5_2_route.odb
@@ -560,26 +561,17 @@ estimate-compare: $(ROUTE)/5_1_global.odb $(ROUTE)/5_2_route.odb
 	@mkdir -p $(ESTIMATE)/logs
 	PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl INPUT_DB=$(ROUTE)/5_2_route.odb SPEF_OUTPUT=$(ESTIMATE)/5_2_route.spef \
 	  $(OPENROAD) flow/extract_spef.tcl > $(ESTIMATE)/logs/extract.log 2>&1 || { tail -n 20 $(ESTIMATE)/logs/extract.log; exit 1; }
-	@status=0; pids=""; \
-	for mode in func shift; do \
-	  PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=flow \
-	    COMPARE_PARASITICS=global COMPARE_SPEF=$(ROUTE)/reports/global_estimate.spef \
-	    COMPARE_MODE=$$mode COMPARE_OUTPUT=$(ESTIMATE)/flow_global_$$mode.txt \
-	    openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl > $(ESTIMATE)/logs/flow_global_$$mode.log 2>&1 & pids="$$pids $$!"; \
-	  for corner in slow fast; do \
-	    PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_1_global.odb COMPARE_VIEW=signoff \
-	      COMPARE_PARASITICS=global COMPARE_SPEF=$(ROUTE)/reports/global_estimate.spef COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
-	      COMPARE_OUTPUT=$(ESTIMATE)/signoff_global_$${mode}_$$corner.txt \
-	      openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
-	      > $(ESTIMATE)/logs/signoff_global_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	    PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(ROUTE)/5_2_route.odb COMPARE_VIEW=signoff \
-	      COMPARE_PARASITICS=extracted COMPARE_SPEF=$(ESTIMATE)/5_2_route.spef COMPARE_MODE=$$mode COMPARE_CORNER=$$corner \
-	      COMPARE_OUTPUT=$(ESTIMATE)/signoff_extracted_$${mode}_$$corner.txt \
-	      openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
-	      > $(ESTIMATE)/logs/signoff_extracted_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	@{ for mode in func shift; do \
+	    echo "flow global $$mode - $(ROUTE)/5_1_global.odb $(ROUTE)/reports/global_estimate.spef flow_global_$$mode"; \
+	    for corner in slow fast; do \
+	      echo "signoff global $$mode $$corner $(ROUTE)/5_1_global.odb $(ROUTE)/reports/global_estimate.spef signoff_global_$${mode}_$$corner"; \
+	      echo "signoff extracted $$mode $$corner $(ROUTE)/5_2_route.odb $(ESTIMATE)/5_2_route.spef signoff_extracted_$${mode}_$$corner"; \
+	    done; \
+	  done; } > $(ESTIMATE)/sessions.txt
+	@status=0; xargs -P $(COMPARE_JOBS) -L 1 sh -c 'PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_VIEW=$$0 \
+	  COMPARE_PARASITICS=$$1 COMPARE_MODE=$$2 COMPARE_CORNER=$$3 COMPARE_DB=$$4 COMPARE_SPEF=$$5 \
+	  COMPARE_OUTPUT=$(ESTIMATE)/$$6.txt openroad -no_init -no_splash -threads 2 -exit scripts/estimate_compare.tcl \
+	  > $(ESTIMATE)/logs/$$6.log 2>&1' < $(ESTIMATE)/sessions.txt || status=1; \
 	grep -h '^estimate_compare' $(ESTIMATE)/logs/*.log; \
 	[ $$status -eq 0 ] || { echo "estimate-compare: a session failed, see $(ESTIMATE)/logs"; exit 1; }
 	$(PYTHON_EXE) scripts/estimate_compare.py $(ESTIMATE) --run $(RUN) > $(ESTIMATE)/estimate_compare.txt
