@@ -16,6 +16,8 @@ CHECKS = (("setup", 1), ("hold", 2))
 
 # The flow's two-corner session reads the worse corner, which is SS for
 # setup and FF for hold; elsewhere the table compares est with ext alone.
+# The flow leaves the serializer outputs to the matching step, since with
+# both corners loaded their forwarded clocks mix the corners' latencies.
 FLOW_READS = {("setup", "slow"), ("hold", "fast")}
 
 
@@ -63,7 +65,7 @@ def main():
              "  view      flow - est, the part of the difference that the view makes",
              "  rc        est - ext, the part that the parasitics make",
              f"  flag      * where |flow - ext| is over {arguments.tolerance:g} ps "
-             "(|est - ext| where the flow does not read that corner)", ""]
+             "(|est - ext| where the flow does not read that corner or endpoint)", ""]
     summary = ["Summary:", f"  {'mode':6} {'corner':6} {'check':6} {'over':>5} {'mean view':>10} {'mean rc':>9} "
                f"{'largest':>8}"]
     flagged_total = 0
@@ -83,6 +85,7 @@ def main():
                 lines.append(f"  {'flow':>8} {'est':>8} {'ext':>8} {'view':>7} {'rc':>7}  endpoint")
                 over = 0
                 view_sum = 0.0
+                flow_count = 0
                 rc_sum = 0.0
                 largest = 0.0
                 for ext_slack, name in worst:
@@ -91,11 +94,12 @@ def main():
                     est_slack = estimate[name][column - 1]
                     rc = est_slack - ext_slack
                     rc_sum += rc
-                    if (check, corner) in FLOW_READS:
+                    if (check, corner) in FLOW_READS and not name.startswith("ser_data["):
                         flow_slack = flow[name][column - 1]
                         view = flow_slack - est_slack
                         total = flow_slack - ext_slack
                         view_sum += view
+                        flow_count += 1
                         flow_text = f"{flow_slack:8.1f}"
                         view_text = f"{view:7.1f}"
                     else:
@@ -110,7 +114,7 @@ def main():
                                  f"{view_text} {rc:7.1f}  {name}")
                 lines.append("")
                 flagged_total += over
-                view_mean = f"{view_sum / len(worst):10.1f}" if (check, corner) in FLOW_READS else f"{'-':>10}"
+                view_mean = f"{view_sum / flow_count:10.1f}" if flow_count else f"{'-':>10}"
                 summary.append(f"  {mode:6} {corner_name:6} {check:6} {over:5d} "
                                f"{view_mean} {rc_sum / len(worst):9.1f} {largest:8.1f}")
     text = "\n".join(summary + [""] + lines)
