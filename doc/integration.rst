@@ -462,10 +462,14 @@ the same kind at the same thread count, repeated run P07's
 figures at every stage up to the first hold round on the global routes.
 A clean clone built in another folder gave P08's databases byte for byte
 through the repair after the clock tree, and different ones from the
-shift-mode hold repair on (run P09's record, section 7). Views rebuilt
-from a clean checkout therefore need not equal the committed ones, and a
-release commits the views of its own build: those in ``views/`` are run
-P10's, the build of release 1.0. The netlists and the SPEF are not
+shift-mode hold repair on (run P09's record, section 7). The cause was
+``optimize_mirroring``, whose result changes from run to run in any
+folder (run P11's record, section 1). It is no longer used, and two
+builds of one commit in differently named empty folders then gave
+identical databases through the global route (run P11). Views rebuilt
+from a clean checkout of release 1.0 still need not equal the committed
+ones, and a release commits the views of its own build: those in
+``views/`` are run P10's, the build of release 1.0. The netlists and the SPEF are not
 committed.
 
 The two corners of the views are those of sign-off, given in the table

@@ -180,7 +180,11 @@ ports, are given in Cowfish-TGEN integration notes, section 13.
   database: its timing figures can move by a few ps, and sign-off's
   rebuilt check can then find its Liberty models beyond the tolerance of
   the committed views. The released views are those of run P10, and the
-  release run signs off that database.
+  release run signs off that database. The cause, the tool's mirroring
+  step, is recorded in run P11's record and removed from the flow after
+  this release.
 * The incremental route of the ECO took three attempts on run P10; two
   stopped with DRT-1231 on scan-enable pins that the ECO had not touched,
-  and the cause was not traced (runs/P10_closure.rst, section 3).
+  and the cause was not traced (runs/P10_closure.rst, section 3). After
+  this release the stage holds every routed net and routes only the
+  ECO's nets (runs/E01_eco_route.rst).
