@@ -187,4 +187,4 @@ ports, are given in Cowfish-TGEN integration notes, section 13.
   stopped with DRT-1231 on scan-enable pins that the ECO had not touched,
   and the cause was not traced (runs/P10_closure.rst, section 3). After
   this release the stage holds every routed net and routes only the
-  ECO's nets (runs/E01_eco_route.rst).
+  ECO's nets (run record E01).
