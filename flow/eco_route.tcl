@@ -167,22 +167,45 @@ set shape [odb::dbWirePathShape]
 set path [odb::dbWirePath]
 set path_iterator [odb::dbWirePathItr]
 set decoder [odb::dbWireDecoder]
+
+# Nets whose wires pass over a cell of a net to route are left free, so
+# that the router can move them off its pins: in run P11 two held second-
+# metal wires over new hold buffers left shorts that no access avoided.
+# The window is each such cell's box grown by a micron.
+set release_margin [$block micronsToDbu 1.0]
+set windows {}
+foreach name $to_route {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend windows [list [expr {[$box xMin] - $release_margin}] [expr {[$box yMin] - $release_margin}] \
+                              [expr {[$box xMax] + $release_margin}] [expr {[$box yMax] + $release_margin}]]
+    }
+}
+proc meets_window {x0 y0 x1 y1} {
+    foreach window $::windows {
+        lassign $window u0 v0 u1 v1
+        if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set held_wires {}
 set held_guides {}
 set held_shapes 0
+set released {}
+set released_wires {}
+set kept {}
 foreach net $held {
     set wire [$net getWire]
-    set data [wire_data $wire]
-    dict set held_wires [$net getName] [list $wire $data]
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set held_guides [$net getName] $guides
-    $net clearGuides
-    set swire [odb::dbSWire_create $net ROUTED]
 
+    # Segments and vias from the path iterator, patches from the opcodes
+    set shapes {}
+    set x_min {}
+    set y_min {}
+    set x_max {}
+    set y_max {}
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
         while {[$path_iterator getNextShape $shape]} {
@@ -193,15 +216,18 @@ foreach net $held {
                     set via [$box getVia]
                 }
                 lassign [$box getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend shapes [list via $via $x $y]
             } else {
                 set direction [expr {[$box getDX] >= [$box getDY] ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE $direction
+                lappend shapes [list box [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $direction]
             }
-            incr held_shapes
+            lappend x_min [$box xMin]
+            lappend y_min [$box yMin]
+            lappend x_max [$box xMax]
+            lappend y_max [$box yMax]
         }
     }
-
+    set data [wire_data $wire]
     set rects {}
     foreach {opcode operand} $data {
         if {($opcode & 0x1f) == $rect_opcode} {
@@ -231,10 +257,12 @@ foreach net $held {
             } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
                 lassign [lindex $rects $index] x0 y0 x1 y1
                 set direction [expr {$x1 - $x0 >= $y1 - $y0 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-                odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] \
-                    [expr {$x + $x1}] [expr {$y + $y1}] NONE $direction
+                lappend shapes [list box $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] $direction]
+                lappend x_min [expr {$x + $x0}]
+                lappend y_min [expr {$y + $y0}]
+                lappend x_max [expr {$x + $x1}]
+                lappend y_max [expr {$y + $y1}]
                 incr index
-                incr held_shapes
             }
         }
         if {$index != [llength $rects]} {
@@ -242,9 +270,49 @@ foreach net $held {
         }
     }
 
+    # A net near a cell to route stays free if one of its shapes meets a window
+    set free 0
+    if {[llength $x_min] && [meets_window [tcl::mathfunc::min {*}$x_min] [tcl::mathfunc::min {*}$y_min] \
+                                           [tcl::mathfunc::max {*}$x_max] [tcl::mathfunc::max {*}$y_max]]} {
+        foreach x0 $x_min y0 $y_min x1 $x_max y1 $y_max {
+            if {[meets_window $x0 $y0 $x1 $y1]} {
+                set free 1
+                break
+            }
+        }
+    }
+    if {$free} {
+        lappend released $net
+        dict set released_wires [$net getName] $data
+        continue
+    }
+
+    lappend kept $net
+    dict set held_wires [$net getName] [list $wire $data]
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_guides [$net getName] $guides
+    $net clearGuides
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $item kind layer x0 y0 x1 y1 direction
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE $direction
+        }
+        incr held_shapes
+    }
+
     $wire detach
     $net setSpecial
 }
+set held $kept
+puts "eco_route: [llength $released] routed nets near the cells to route left free: [lrange [lmap net $released {$net getName}] 0 19]"
 puts "eco_route: $held_shapes shapes of held nets copied into special wiring"
 
 # Stored pin access
@@ -317,6 +385,39 @@ foreach net $held {
     }
 }
 puts "eco_route: $changed of [llength $held] held wires differ from the input"
+
+# A free net that the router moved is checked over its whole new extent
+set moved 0
+foreach net $released {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    if {[wire_data $wire] eq [dict get $released_wires [$net getName]]} {
+        continue
+    }
+    incr moved
+    set x_min {}
+    set y_min {}
+    set x_max {}
+    set y_max {}
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $shape]} {
+            set box [$shape cget -shape]
+            lappend x_min [$box xMin]
+            lappend y_min [$box yMin]
+            lappend x_max [$box xMax]
+            lappend y_max [$box yMax]
+        }
+    }
+    lappend check_boxes [list [expr {[tcl::mathfunc::min {*}$x_min] - $margin}] [expr {[tcl::mathfunc::min {*}$y_min] - $margin}] \
+                              [expr {[tcl::mathfunc::max {*}$x_max] + $margin}] [expr {[tcl::mathfunc::max {*}$y_max] + $margin}]]
+}
+set handle [open $stage_dir/reports/eco_check_boxes.txt w]
+puts $handle [join $check_boxes "\n"]
+close $handle
+puts "eco_route: $moved of [llength $released] free nets rerouted, [llength $check_boxes] rule check boxes"
 
 if {![file exists $drc_report]} {
     error "eco_route: the router wrote no violation report ($drc_report)"
