@@ -168,19 +168,33 @@ set path [odb::dbWirePath]
 set path_iterator [odb::dbWirePathItr]
 set decoder [odb::dbWireDecoder]
 
-# Nets whose wires pass over a cell of a net to route are left free, so
-# that the router can move them off its pins: in run P11 two held second-
-# metal wires over new hold buffers left shorts that no access avoided.
-# The window is each such cell's box grown by a micron.
-set release_margin [$block micronsToDbu 1.0]
+# Nets whose wires pass over a new cell are left free, so that the router
+# can move them off its pins: in run P11 two held second-metal wires over
+# new hold buffers left shorts that no access avoided. A new cell is one
+# whose every signal pin is on a net to route, and its window is its box.
+# Freeing every net within a micron of any cell on those nets (433 nets)
+# brought 277 markers of their own into the route, which held nets do not.
+set to_route_names [dict create {*}[concat {*}[lmap name $to_route {list $name 1}]]]
 set windows {}
 foreach name $to_route {
     foreach iterm [[$block findNet $name] getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend windows [list [expr {[$box xMin] - $release_margin}] [expr {[$box yMin] - $release_margin}] \
-                              [expr {[$box xMax] + $release_margin}] [expr {[$box yMax] + $release_margin}]]
+        set inst [$iterm getInst]
+        set new 1
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}
+                && ![dict exists $to_route_names [$other_net getName]]} {
+                set new 0
+            }
+        }
+        if {$new} {
+            set box [$inst getBBox]
+            lappend windows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
 }
+set windows [lsort -unique $windows]
+puts "eco_route: [llength $windows] new cells on the nets to route"
 proc meets_window {x0 y0 x1 y1} {
     foreach window $::windows {
         lassign $window u0 v0 u1 v1
@@ -312,7 +326,7 @@ foreach net $held {
     $net setSpecial
 }
 set held $kept
-puts "eco_route: [llength $released] routed nets near the cells to route left free: [lrange [lmap net $released {$net getName}] 0 19]"
+puts "eco_route: [llength $released] routed nets over new cells left free: [lmap net $released {$net getName}]"
 puts "eco_route: $held_shapes shapes of held nets copied into special wiring"
 
 # Stored pin access
