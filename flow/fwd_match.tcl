@@ -216,7 +216,8 @@ if {[info exists ::env(FWD_MATCH_CORNER)]} {
         dict set result $group options $options
 
         # Each data bit's slack, and the change that each Vt swap of its
-        # port buffer and inverter makes to it
+        # port buffer and inverter makes to it. Those cells keep their size
+        # through the repairs (dont_touch), which a swap of flavour keeps.
         set bits {}
         for {set bit [expr {64 * $group}]} {$bit < 64 * ($group + 1)} {incr bit} {
             set data_port [get_ports "ser_data\[$bit\]"]
@@ -225,8 +226,11 @@ if {[info exists ::env(FWD_MATCH_CORNER)]} {
             set bit_slew [port_transition $data_port]
             set bit_options {}
             foreach name [bit_cells $bit] {
-                set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+                set inst [[ord::get_db_block] findInst $name]
+                set master [[$inst getMaster] getName]
                 set choices [list [list $master 0.0 0.0 0.0]]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 foreach {flavour other} [flavour_masters $master] {
                     replace_cell $name $other
                     lappend choices [list $other [expr {[get_property $data_port slack_max] - $bit_setup}] \
@@ -234,6 +238,7 @@ if {[info exists ::env(FWD_MATCH_CORNER)]} {
                                          [expr {[port_transition $data_port] - $bit_slew}]]
                     replace_cell $name $master
                 }
+                $inst setDoNotTouch $kept
                 lappend bit_options [list $name $choices]
             }
             lappend bits [list $bit $bit_setup $bit_hold $bit_slew $bit_options]
@@ -464,7 +469,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
             lassign $pick name master
             set inst [$block findInst $name]
             set old [[$inst getMaster] getName]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setDoNotTouch $kept
             dict lappend bit_swapped $group "$name $old>$master"
             incr changes
         }

@@ -74,3 +74,152 @@ four times on the same database, three at 10 threads and one at 1, and
 gave one database (``55e44e5d3277``). Placement of P11 without mirroring
 read the same setup and hold at placement as with it (func setup
 -59.8 ps, hold -9.0 ps against -8.8 ps).
+
+2 Changes
+=========
+
+The flow of this run differs from run P10's in these steps.
+
+* ``optimize_mirroring`` is left out of placement, the tree repair and
+  the shift-mode hold repair (section 1).
+* Every routing stage checks the available memory alone before it
+  starts, since the machines have no swap: global route 8 GB, detailed
+  route 36 GB, incremental route 20 GB (``flow/route_memory.tcl``).
+* The global route writes its final estimate as a SPEF for each corner,
+  which ``make estimate-compare`` reads (section 4).
+* The ECO takes hold paths under 6 ps (3 ps before) and swaps Vt for
+  setup to a margin of 10 ps (0 before).
+* The incremental route holds every routed net as fixed special wiring
+  and routes only the nets that the ECO left without wires (run record
+  E01). Routed nets whose wires pass over a new cell are left free, so
+  that the router can move them (section 5).
+* The forwarded-clock matching shares each group's window towards the
+  block's own aims at sign-off, +5 ps of setup at SS and +3 ps of hold,
+  and slows the leading data bits of each group by Vt swaps of their port
+  buffer and inverter.
+* The final reports time each mode as its constraints state, as the
+  ECO's hold sessions and sign-off do.
+
+3 Stages
+========
+
+The stages ran at ``THREADS=10`` with the second build beside them up to
+the global route, and with the continuous-integration trials of the same
+day beside them. Times and peaks are from ``make stage-times``.
+
+==========================  =======  ========
+Stage                       Minutes  Peak GB
+==========================  =======  ========
+Synthesis                       4.8       1.0
+Floorplan                       0.9       0.7
+Placement                      13.3       2.0
+Clock tree                     28.1       2.9
+Global route                   27.4       3.7
+Detailed route                 91.4      32.1
+ECO                             8.5       4.7
+==========================  =======  ========
+
+The global route had no overflow (M2 to M7 at 22.77% of 5,896,176
+tracks). The detailed route ended with 0 violations after 5,486 s, with
+783,333 um of wire and 1,318,924 vias. On the global routes the worst
+setup at SS was -45.6 ps and the worst hold at FF -3.9 ps in mode func,
+the serializer outputs left out. The ECO found 33 setup endpoints under
+its 10 ps margin and took 56 cells one Vt faster, after which its own
+setup figure was +10.2 ps. Its hold sessions, as sign-off times each mode
+and corner, found 4 paths under 6 ps at FF in mode func and 4 in mode
+shift, worst -3.5 ps and -5.5 ps, all on ``u_bank_4`` scan inputs. Two launching flip-flops and one
+buffer were taken one Vt slower, 4 buffers were changed to delay buffers
+and 4 hold buffers were added, which left 8 nets to route.
+
+4 Global-route estimates against extracted timing
+=================================================
+
+``make estimate-compare RUN=P11`` timed every endpoint of this build's
+global-route database with the stage's own estimate (its SPEF) in the
+flow's repair view and in sign-off's view, and the detailed route's
+database, which holds the same netlist, with its extracted parasitics in
+sign-off's view. The summary of the 200 worst endpoints of each mode,
+corner and check is below; the whole table is
+runs/P11_estimate_compare.txt.
+
+.. code-block:: text
+
+     mode   corner check   over  mean view   mean rc  largest
+     func   SS     setup     40       -0.2       0.6     34.4
+     func   SS     hold       0          -       1.4      3.2
+     func   FF     setup      0          -      -1.5     -2.7
+     func   FF     hold      32       -0.0       1.3    -12.7
+     shift  SS     setup    155       -9.3     -14.4    -60.5
+     shift  SS     hold     116          -       8.5     24.4
+     shift  FF     setup    200          -     -30.9    -43.2
+     shift  FF     hold      93        0.1      -5.3    -11.1
+
+The view makes almost none of the difference: in mode func the flow's
+two-corner session with the gate pin free reads within 0.8 ps of
+sign-off's single-corner session on the same estimate. The parasitics
+make it. Shift-mode setup has 4.4 ns of slack or more at every endpoint,
+so its differences have no bearing on the repair. The differences that
+matter have two causes, read from the worst paths in full.
+
+* Port budgets. The port delays count from the register nearest the mean
+  clock arrival, and the estimate puts the clock tree later than the
+  extraction does: the reference register of ``ev_record[116]`` arrives
+  at 340.0 ps on the estimate and 311.1 ps extracted. The estimate gives
+  the clock nets 28% more capacitance than the extraction (1,357 against
+  1,062 fF over 153 clock nets); they run on M5 to M7 with a
+  double-spacing rule, which the layer values of the platform do not
+  know. Input-port paths therefore move by up to about 20 to 30 ps
+  against the registers that they reach. This is the difference on the
+  AXI inputs in mode shift at SS (``u_axi_slave.w_data[4]``: +26.6 ps
+  estimated, +3.2 ps extracted) and on the event inputs in mode func at
+  SS (``u_intake.record_q[116]``: -8.5 against -33.4 ps), and it is the
+  kind of difference that run P10 found on ``scan_in[9]`` and
+  ``rst_core_n`` (run record P10, section 4).
+* Short-net loads. Over all nets the estimate gives 19% more wire
+  capacitance than the extraction (141,261 against 115,179 fF), but the
+  chains of hold buffers on the input ports read 0.3 to 0.9 fF more load
+  per stage extracted, about 2 to 3 ps per stage over 13 stages on
+  ``u_intake.record_q[116]``.
+
+No change to the estimates was made in this run. Fixing the first cause
+needs the clock nets' estimate to follow their rule, or the port budgets
+of the repair on the global routes to be set from the extracted latency;
+neither was tried (section 8).
+
+5 Incremental route
+===================
+
+The first incremental route held every routed net. It routed the 8 nets
+in 236 s at a peak of 10.2 GB, kept every held wire, and stopped on two
+second-metal shorts between new hold-buffer nets and held nets whose
+wires pass over the new buffers (``net13154`` against
+``eco_hold_net024123``, ``net15209`` against ``eco_hold_net124124``),
+which no access to the buffers' pins could avoid while those wires were
+fixed. A second attempt left free every routed net within a micron of
+any cell on the nets to route: 433 nets, whose own wiring brought 277
+markers into the first pass, and it was stopped in its second pass. The
+stage now leaves free only the nets whose wires pass over a new cell (a
+cell whose every signal pin is on a net to route).
+
+.. code-block:: text
+
+   eco_route: 8 signal nets to route, 125725 routed nets held
+   eco_route: 4 new cells on the nets to route
+   eco_route: 32 routed nets over new cells left free: [...]
+   eco_route: 0 of 125693 held wires differ from the input
+   eco_route: 15 of 32 free nets rerouted, 17 rule check boxes
+   eco_route: 0 DRC violations
+   eco_route: session route, 473.59 s, 13043836 kB
+   eco_route: session check_before, 307.04 s, 14932536 kB
+   eco_route: session check_after, 315.80 s, 15053220 kB
+   eco_route: 348 markers in the check boxes before the route, 6 new after it
+   eco_route: 1097.27 s, 15053220 kB
+
+The router counted 48 markers after its first pass, 42 after the third,
+and none after the fourth, the first in which it may move free nets. Of
+the 32 free nets it moved 15, two clock leaf nets among the 32. The
+fresh rule check found 6 new markers, all corner spacing on M3, which the
+stage lists and leaves to sign-off's routing and DRC checks, as run
+record E01 describes; those checks were not run on this build. The
+stage took 18.3 minutes in one attempt, against 3.6 hours in three for
+run P10, and peaked at 15.1 GB in its check sessions.

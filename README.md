@@ -21,6 +21,15 @@ folder of its own (runs/P10_closure.rst); the release run redid no stage
 of it, since no stage's inputs changed. The RTL is frozen
 (runs/rtl_freeze.rst), and signoff/pending lists nothing.
 
+The main branch holds the work towards release 1.1, which is not signed
+off yet. Its flow no longer uses the tool's mirroring step, whose result
+changed from run to run, routes the ECO's nets alone with every other
+wire held, checks the free memory ahead of every routing stage, and aims
+the ECO and the forwarded-clock matching at +5 ps of setup at SS and +3 ps
+of hold. Run P11 is its first build from an empty folder
+(runs/P11_closure.rst). Sign-off has not been run on it, and the figures
+in the table below remain run P10's and release 1.0's.
+
 ## Targets and results
 
 The table below compares the specification's targets with the measured
@@ -44,7 +53,7 @@ gave alike, as runs/P10_closure.rst and runs/release_1.0.rst record.
 | clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 257.4 to 326.4 ps, memories 272.4 to 284.9 ps, skew 69.0 ps at SS (clock report) | P10 |
 | Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.6 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes of run P07 (flow report, not recorded for later runs) | P10, P07 |
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.7 ps at SS and 0.8 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P10 |
-| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final`) | P10 |
+| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final` of release 1.0; the check now counts logic cells only, with fillers, decaps, taps and tie cells left out and memories apart) | P10 |
 | Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run at commit ab162a9 (`--release`, 30 checks passed, lock and record included); power 93.3 mW | P10, release run |
 
@@ -134,16 +143,31 @@ and fails if either fails; `SIGNOFF_FLAGS=--record` or `--release` is
 passed to the sign-off command. Keep `THREADS=10`: the routers' results
 depend on the thread count, the committed views are those of a build at
 10 threads, and the incremental route's stamp holds its thread count, so
-another value redoes that stage. Run P10's stages took about 9.8 hours on
-a machine of 15 cores and 47 GB with 32 GB of swap: synthesis 6 minutes,
-placement 16, clock tree 39, global route 29, detailed route 2.7 hours,
-the ECO 11 minutes and its incremental route 3.6 hours (three attempts,
-runs/P10_closure.rst), forwarded-clock matching 13 minutes, views 27 and
-sign-off with the scripts 56. Detailed routing peaked at 32.0 GB and the
-incremental route at 33.5 GB. The detailed route stage stops at once,
-saying what it needs, when less than 40 GB of memory and swap together
-are free; the incremental route has no such check. The release note (doc/release.rst) says how a rebuild compares
-with the committed views.
+another value redoes that stage.
+
+Every routing stage first checks the memory that the machine has
+available, without counting swap, and stops at once, saying what it
+needs, when it is short: the global route needs 8 GB, the detailed route
+36 GB and the incremental route 20 GB. Run a second build beside the
+detailed route only on a machine with more than 64 GB. The stages of run
+P11, from an empty folder on a machine of 15 cores and 47 GB without
+swap, took the times below (`make stage-times`).
+
+| Stage | Minutes | Peak GB |
+|---|---|---|
+| Synthesis | 4.8 | 1.0 |
+| Floorplan | 0.9 | 0.7 |
+| Placement | 13.3 | 2.0 |
+| Clock tree | 28.1 | 2.9 |
+| Global route | 27.4 | 3.7 |
+| Detailed route | 91.4 | 32.1 |
+| ECO | 8.5 | 4.7 |
+| Incremental route | 18.3 | 15.1 |
+
+Run P10's later stages took 13 minutes for the forwarded-clock matching,
+27 for the views and 56 for sign-off with the scripts, which P11 has not
+reached yet (runs/P11_closure.rst). The release note (doc/release.rst)
+says how a rebuild compares with the committed views.
 Each stage writes its database under build/tgen/ and is redone only when
 the content of its inputs changes.
 
