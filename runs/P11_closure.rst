@@ -113,11 +113,17 @@ Stage                       Minutes  Peak GB
 Synthesis                       4.8       1.0
 Floorplan                       0.9       0.7
 Placement                      13.3       2.0
-Clock tree                     28.1       2.9
+Clock tree                     28.3       2.9
 Global route                   27.4       3.7
 Detailed route                 91.4      32.1
 ECO                             8.5       4.7
+Incremental route              18.3      15.1
+Matching                       11.7       2.2
+Final layout and reports        8.2       3.2
 ==========================  =======  ========
+
+The stages took 212.7 minutes one after another, the stopped attempts of
+sections 5 and 6 left out.
 
 The global route had no overflow (M2 to M7 at 22.77% of 5,896,176
 tracks). The detailed route ended with 0 violations after 5,486 s, with
@@ -223,3 +229,94 @@ stage lists and leaves to sign-off's routing and DRC checks, as run
 record E01 describes; those checks were not run on this build. The
 stage took 18.3 minutes in one attempt, against 3.6 hours in three for
 run P10, and peaked at 15.1 GB in its check sessions.
+
+6 Forwarded-clock matching
+==========================
+
+The matching step took 703 s. It took three buffers of each group's
+forwarded-clock branch from LVT to SLVT and no data bit's cells, since
+no flavour step of a bit's port buffer or inverter raised its hold by
+more than 0.2 ps without taking its setup below the group's worst. Its
+report, as sign-off times each corner, is below for SS.
+
+=====  ===========  ===========  ==========  ==========
+Group  Setup before  Hold before  Setup after  Hold after
+=====  ===========  ===========  ==========  ==========
+0      12.2         -6.3         4.1         3.2
+1      12.1         -5.9         4.2         3.5
+2      12.7         -6.4         4.5         3.1
+3      12.6         -6.3         4.6         3.1
+=====  ===========  ===========  ==========  ==========
+
+At FF every group has setup of +4.4 ps or more and hold of +17.8 ps or
+more. The window left at SS, setup and hold together, is 7.3 to 7.7 ps
+a group, where the aims need 8 ps, so the step leaves setup 0.4 to
+0.9 ps short of +5 ps at SS with hold above +3 ps. The window is set by
+the output window of 40 ps either side of the forwarded clock, less the
+27 ps setup and 8 ps hold uncertainties and the 5% derates on the data
+and forwarded-clock branches below their shared lane tap, about 110 and
+140 ps long in run P10's worst paths. A larger window needs shorter
+unshared branches in the lane group's clock tree, which this run did not
+try.
+
+7 Final layout
+==============
+
+The flow's final reports now time each mode and corner as sign-off does
+(section 2). On this build's final layout they read:
+
+======  ======  ===========  ==========
+Mode    Corner  Setup (ps)   Hold (ps)
+======  ======  ===========  ==========
+func    SS      +4.1         +3.1
+func    FF      +4.4         +6.4
+shift   SS      +4,504.9     +4.9
+shift   FF      +4,674.5     +6.4
+======  ======  ===========  ==========
+
+Setup at SS in mode func is limited by the serializer outputs (section
+6). Among registers it is +8.3 ps, on ``u_intake.record_q[74]``, where run
+P10 had +0.5 ps on ``g_channel[23].u_channel.queue_due[0]`` to
+``pulse_first_period[23]``: the ECO's Vt swaps to a 10 ps margin took
+that group of paths off the top. Hold meets +3 ps in both modes and both
+corners. The SLVT share of the final logic cells and sign-off's own
+checks are given in section 8 as far as they ran.
+
+The clock tree came out later than run P10's. The final report reads
+``clk_core`` registers at 265.1 to 369.5 ps at SS, a spread of 104.4 ps,
+where run P10's clock report read 257.4 to 326.4 ps and 69.0 ps; the
+specification allows 350 ps and 80 ps. The tree stage of this build had
+already put the latest group mean at 361.0 ps after its balance stages
+(run P10's build: 346.7 ps), and the global route took 20 balance stages
+out and left its latest registers at 399.2 ps on the global routes. The
+late groups are the ``clk_cfg`` leaves, which take chains of 13 and 14
+BUFx2 balance stages to come up to the core's latest group. The tree
+stage sizes each chain from the delay of one stage on placement estimates
+and adds stages where it falls short, but never takes stages out where a
+chain overshoots, and the legalization of 14 stages moves the chain by
+more than one stage's delay. Without the mirroring step the cells' pins
+lie elsewhere, and the same chains came out later. The stage needs a
+pass that takes out the stages that overshoot, after legalization, which
+this run did not try.
+
+8 Open and not done
+===================
+
+* The second build in ``/var/cache/tgen-second-build`` was identical to
+  this run byte for byte through the global route (``5_1_global.odb``),
+  the synthesized netlist aside, which holds its source paths. Its
+  detailed route was not run, since two detailed routes of 32 GB do not
+  fit side by side in 47 GB, so identity through the detailed route is
+  not shown yet.
+* Setup at SS on the serializer outputs is +4.1 ps, short of the block's
+  own aim of +5 ps (section 6). Hold meets +3 ps everywhere.
+* The clock tree misses the specification's insertion and spread at SS
+  in the flow's final report (section 7).
+* No change to the global-route estimates was made (section 4).
+* The views, the project's scripts and the full sign-off were not run on
+  this build. The SLVT share of its final logic cells is 7.9% of 124,499
+  (``scripts/vt_share.tcl``).
+* The build took 3.5 hours of stage time up to the final layout
+  (section 3). The views and sign-off with the project's scripts took 83
+  minutes more on run P10, so a release build of this flow should fit in
+  about five hours; that was not shown.

@@ -34,7 +34,11 @@ and area are those of its full sign-off, the record run at commit
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
 commit. Trials of the incremental route on two ORFS blocks, which
 decided its method, are recorded in runs/E01_eco_route.rst and have no
-row below.
+row below. Run P11 was built from an empty folder, its stages through the
+detailed route at commits 3f102a4 and ab63f3f and those from the ECO on up
+to commit 97dc832 (sections 5 and 6); its WNS and hold are
+the flow's final reports, timed as sign-off times them, and its DRC
+column counts the router's violations.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
@@ -52,4 +56,5 @@ P07   bed9ba4  sign-off      +3.9    0         -11.5  0         0    18,097    P
 P08   2f0caef  sign-off      +3.9    0         -0.7   0         0    18,114    P08_closure.rst
 P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P09_closure.rst
 P10   5230eab  sign-off      +0.5    0         +3.4   0         0    18,110    P10_closure.rst
+P11   97dc832  final layout  +4.1    0         +6.4   0         0    n/a       P11_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

@@ -3,40 +3,35 @@
 # stage_times.py : wall time and peak memory of each build stage
 # ---------------------------------------------------------------------------
 """Table of the time files that the build's steps leave (GNU time, '%e s,
-%M kB'), grouped by stage in flow order."""
+%M kB'), by stage in flow order. A step that starts sessions of its own
+leaves STEP_NAME.time for each; those count towards the step's peak
+memory but not its time, which holds theirs."""
 
 import pathlib
 import re
 import sys
 
-STAGES = (
-    ("synthesis", ("synth",)),
-    ("floorplan", ("floorplan", "macros", "pins", "taps", "power")),
-    ("placement", ("scan", "global_place", "scan_stitch", "detail_place", "report_func", "report_shift",
-                   "pictures")),
-    ("clock tree", ("cts", "cts_repair", "shift_repair")),
-    ("global route", ("global_route",)),
-    ("detailed route", ("detail_route",)),
-    ("ECO", ("eco",)),
-    ("incremental route", ("eco_route",)),
-    ("forwarded-clock matching", ("fwd_match",)),
-    ("final layout", ("final", "stream", "report_func_slow", "report_func_fast", "report_shift_slow",
-                      "report_shift_fast")),
-    ("views", ("views_layout", "views_func", "views_shift", "views_slow", "views_fast")),
-    ("sign-off", ("signoff",)),
-    ("project scripts", ("scripts",)),
-)
-
+# Stage of each folder under the build, and of each step in build/tgen/route
+FOLDERS = {"synth": "synthesis", "floorplan": "floorplan", "place": "placement", "cts": "clock tree",
+           "final": "final layout", "views": "views", "signoff": "sign-off and project scripts"}
+ROUTE_STEPS = {"global_route": "global route", "detail_route": "detailed route", "eco": "ECO",
+               "eco_route": "incremental route", "fwd_match": "forwarded-clock matching"}
+ORDER = ("synthesis", "floorplan", "placement", "clock tree", "global route", "detailed route", "ECO",
+         "incremental route", "forwarded-clock matching", "final layout", "views",
+         "sign-off and project scripts")
 PATTERN = re.compile(r"^\s*([0-9.]+) s, ([0-9]+) kB\s*$")
 
 
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: stage_times.py BUILD")
-    build = pathlib.Path(sys.argv[1])
-    found = {}
+    root = pathlib.Path(sys.argv[1]) / "tgen"
+    seconds = {stage: 0.0 for stage in ORDER}
+    peaks = {stage: 0.0 for stage in ORDER}
+    counts = {stage: 0 for stage in ORDER}
     unfinished = []
-    for path in sorted(build.rglob("*.time")):
+    for path in sorted(root.rglob("*.time")):
+        folder = path.relative_to(root).parts[0]
         lines = path.read_text().strip().splitlines()
         if not lines:
             unfinished.append(path)
@@ -44,28 +39,32 @@ def main():
         match = PATTERN.match(lines[-1])
         if not match:
             sys.exit(f"FAIL stage_times: {path}: unparsed line {lines[-1]!r}")
-        found.setdefault(path.stem, []).append((float(match.group(1)), int(match.group(2)) / 1e6))
-    print(f"{'Stage':26} {'Steps':>5} {'Minutes':>8} {'Peak GB':>8}")
-    total = 0.0
-    for stage, steps in STAGES:
-        seconds = 0.0
-        peak = 0.0
-        count = 0
-        for step in steps:
-            for time, memory in found.get(step, ()):
-                seconds += time
-                peak = max(peak, memory)
-                count += 1
-            # Sessions that a step starts of its own leave STEP_NAME.time
-            for name, entries in found.items():
-                if name.startswith(step + "_") and not any(name in names for _, names in STAGES):
-                    peak = max([peak] + [memory for _, memory in entries])
-        if count:
-            total += seconds
-            print(f"{stage:26} {count:5d} {seconds / 60:8.1f} {peak:8.1f}")
+        time, memory = float(match.group(1)), int(match.group(2)) / 1e6
+        session = False
+        if folder == "route":
+            steps = [step for step in ROUTE_STEPS if path.stem == step or path.stem.startswith(step + "_")]
+            if not steps:
+                continue
+            step = max(steps, key=len)
+            stage = ROUTE_STEPS[step]
+            session = path.stem != step
+        elif folder in FOLDERS:
+            stage = FOLDERS[folder]
         else:
-            print(f"{stage:26} {0:5d} {'-':>8} {'-':>8}")
-    print(f"{'all stages, one after another':32} {total / 60:8.1f} min ({total / 3600:.2f} h)")
+            continue
+        peaks[stage] = max(peaks[stage], memory)
+        if not session:
+            seconds[stage] += time
+            counts[stage] += 1
+    print(f"{'Stage':30} {'Steps':>5} {'Minutes':>8} {'Peak GB':>8}")
+    total = 0.0
+    for stage in ORDER:
+        if counts[stage]:
+            total += seconds[stage]
+            print(f"{stage:30} {counts[stage]:5d} {seconds[stage] / 60:8.1f} {peaks[stage]:8.1f}")
+        else:
+            print(f"{stage:30} {0:5d} {'-':>8} {'-':>8}")
+    print(f"{'all stages, one after another':36} {total / 60:8.1f} min ({total / 3600:.2f} h)")
     for path in unfinished:
         print(f"unfinished: {path}")
 

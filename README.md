@@ -53,7 +53,7 @@ gave alike, as runs/P10_closure.rst and runs/release_1.0.rst record.
 | clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 257.4 to 326.4 ps, memories 272.4 to 284.9 ps, skew 69.0 ps at SS (clock report) | P10 |
 | Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.6 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes of run P07 (flow report, not recorded for later runs) | P10, P07 |
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.7 ps at SS and 0.8 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P10 |
-| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final` of release 1.0; the check now counts logic cells only, with fillers, decaps, taps and tie cells left out and memories apart) | P10 |
+| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final` of release 1.0); the check now counts logic cells only, with fillers, decaps, taps and tie cells left out and memories apart, and reads 7.9% of 124,499 logic cells on run P11's final layout | P10, P11 |
 | Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run at commit ab162a9 (`--release`, 30 checks passed, lock and record included); power 93.3 mW | P10, release run |
 
@@ -77,7 +77,13 @@ check, mutant equivalence proofs, Liberty comparison, route memory
 check), each with a self-test.
 
 Open, with figures: in run P10 setup at SS has +0.5 ps of margin on
-`g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`.
+`g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`. On
+main, run P11 reads setup +4.1 ps at SS on the serializer outputs, whose
+window at SS holds 7.3 to 7.7 ps of setup and hold together, short of the
+block's own aim of +5 ps with +3 ps of hold; its clock tree reads up to
+369.5 ps of insertion and 104.4 ps of spread at SS in the flow's final
+report, over the specification's 350 ps and 80 ps (runs/P11_closure.rst,
+sections 6 and 7).
 The mutant survivor that was open at release 1.0 (`tgen_channel.sv:678`)
 is caught by the trains run since it checks trains beyond the period limit
 (Cowfish-TGEN test plan, section 7). Two pulses a clock (4-tick trains)
@@ -158,15 +164,17 @@ swap, took the times below (`make stage-times`).
 | Synthesis | 4.8 | 1.0 |
 | Floorplan | 0.9 | 0.7 |
 | Placement | 13.3 | 2.0 |
-| Clock tree | 28.1 | 2.9 |
+| Clock tree | 28.3 | 2.9 |
 | Global route | 27.4 | 3.7 |
 | Detailed route | 91.4 | 32.1 |
 | ECO | 8.5 | 4.7 |
 | Incremental route | 18.3 | 15.1 |
+| Forwarded-clock matching | 11.7 | 2.2 |
+| Final layout, GDS and final reports | 8.2 | 3.2 |
 
-Run P10's later stages took 13 minutes for the forwarded-clock matching,
-27 for the views and 56 for sign-off with the scripts, which P11 has not
-reached yet (runs/P11_closure.rst). The release note (doc/release.rst)
+The stages up to the final layout took 3.5 hours one after another. The
+views and sign-off with the project's scripts, which took 27 and 56
+minutes on run P10, were not run on P11 (runs/P11_closure.rst). The release note (doc/release.rst)
 says how a rebuild compares with the committed views.
 Each stage writes its database under build/tgen/ and is redone only when
 the content of its inputs changes.
