@@ -564,10 +564,9 @@ if {![file exists $stage_dir/reports/eco_check_boxes.txt]} {
 # Rule check against the input
 #
 # The router's own check does not report corner spacing between a new
-# wire and its neighbours that a fresh session finds. In a trial the full
-# route of a stock block left the same kind behind, and a second route
-# with those neighbours as plain routing left it too, so such markers are
-# listed and left to sign-off. Any other new marker fails the stage.
+# wire and its held neighbours that a fresh session finds. Such markers
+# were left to sign-off at first, and sign-off's routing check failed on
+# all six of them in run P11, so every new marker fails the stage.
 foreach {label database} [list before $::env(INPUT_DB) after $routed] {
     run_session check_$label [list ECO_ROUTE_CHECK_DB $database \
                                    ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
@@ -578,9 +577,7 @@ set failing 0
 foreach marker [report_markers $stage_dir/reports/eco_check_after.rpt] {
     if {[lrange $marker 0 1] ni $before} {
         lappend found $marker
-        if {[lindex $marker 0] ne "Corner Spacing"} {
-            incr failing
-        }
+        incr failing
     }
 }
 puts "eco_route: [llength $before] markers in the check boxes before the route, [llength $found] new after it"
@@ -588,6 +585,6 @@ foreach marker $found {
     puts "eco_route: new marker $marker"
 }
 if {$failing} {
-    error "eco_route: $failing new markers other than corner spacing, see $stage_dir/reports/eco_check_after.rpt"
+    error "eco_route: $failing new markers, see $stage_dir/reports/eco_check_after.rpt"
 }
 file copy -force $routed $::env(OUTPUT_DB)

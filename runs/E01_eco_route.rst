@@ -78,8 +78,9 @@ The stage fails on any of the following:
 * a violation in the router's report;
 * a signal net without wires;
 * a new shape outside the rule check boxes;
-* a new marker other than corner spacing in a fresh ``drt::check_drc`` of
-  the routed database, against the same boxes of the input.
+* a new marker in a fresh ``drt::check_drc`` of the routed database,
+  against the same boxes of the input (corner spacing was let through at
+  first, see section 4).
 
 The check boxes surround the pins and guides of each routed net by one
 checker tile and 1 um. A marker at the edge of one tile was found only
@@ -133,7 +134,9 @@ The four new markers on gcd are corner spacing on M2 between the new
 second route of that net with those four neighbours as plain routing left
 three of the same kind, so its checker does not see them with the
 neighbours held or plain. The full route of gcd itself left one such
-marker. They are listed by the stage and left to sign-off.
+marker. They were listed by the stage and left to sign-off at first. On
+tgen, sign-off's routing check failed on such markers (run record P11,
+section 8), and the stage now fails on every new marker.
 
 The memory check of the stage is sized from the routing session on the
 larger block. Its peak of 1.45 GB, scaled by tgen's 124,000 instances,

@@ -225,9 +225,10 @@ The router counted 48 markers after its first pass, 42 after the third,
 and none after the fourth, the first in which it may move free nets. Of
 the 32 free nets it moved 15, two clock leaf nets among the 32. The
 fresh rule check found 6 new markers, all corner spacing on M3, which the
-stage lists and leaves to sign-off's routing and DRC checks, as run
-record E01 describes; those checks were not run on this build. The
-stage took 18.3 minutes in one attempt, against 3.6 hours in three for
+stage then listed and left to sign-off, as run record E01 describes.
+Sign-off's routing check failed on exactly those six (section 8), so the
+stage now fails on every new marker, and the route of nets beside held
+wires still has to clear corner spacing. The stage took 18.3 minutes in one attempt, against 3.6 hours in three for
 run P10, and peaked at 15.1 GB in its check sessions.
 
 6 Forwarded-clock matching
@@ -313,8 +314,25 @@ this run did not try.
 * The clock tree misses the specification's insertion and spread at SS
   in the flow's final report (section 7).
 * No change to the global-route estimates was made (section 4).
-* The views, the project's scripts and the full sign-off were not run on
-  this build. The SLVT share of its final logic cells is 7.9% of 124,499
+* Sign-off's slack and routing checks were run on the final layout,
+  ``signoff run signoff/tgen.toml --only slack,routing -j 8``. Routing
+  failed on the six corner-spacing markers of section 5:
+
+  .. code-block:: text
+
+     FAIL  routing      4 of 5 items passed, 1640 s
+             fail rules/Corner_Spacing/M3: 6 in [...]/routing/violations.txt: _001283_ and net22665
+             at 250.191 53.017 um, _022398_ and net14873 at 255.411 51.001 um, _090454_ and
+             net22665 at 245.547 62.778 um and 3 more
+
+  Slack passed (36 of 36 items, 1,023 s). Its worst slacks equal the flow's final reports of
+  section 7 to 0.1 ps: setup +4.1 ps at SS, +4.9 ps at TT and +4.4 ps at
+  FF on ``ser_data[33]``, hold +3.1 ps at SS on ``ser_data[173]`` and
+  +6.4 ps at FF in mode func, and +4.9 ps at SS and +6.4 ps at FF in mode
+  shift (runs/P11_worst_paths.txt, ``scripts/worst_paths.py``). The views,
+  the project's scripts and the other sign-off checks were not run on
+  this build, so its clock tree is judged here by the flow's report only.
+  The SLVT share of its final logic cells is 7.9% of 124,499
   (``scripts/vt_share.tcl``).
 * The build took 3.5 hours of stage time up to the final layout
   (section 3). The views and sign-off with the project's scripts took 83

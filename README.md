@@ -27,8 +27,11 @@ changed from run to run, routes the ECO's nets alone with every other
 wire held, checks the free memory ahead of every routing stage, and aims
 the ECO and the forwarded-clock matching at +5 ps of setup at SS and +3 ps
 of hold. Run P11 is its first build from an empty folder
-(runs/P11_closure.rst). Sign-off has not been run on it, and the figures
-in the table below remain run P10's and release 1.0's.
+(runs/P11_closure.rst). Of sign-off's checks only slack and routing have
+been run on it: slack passed, and routing failed on six corner-spacing
+markers that the incremental route left beside held wires, on which that
+stage now fails. The figures in the table below remain run P10's and
+release 1.0's.
 
 ## Targets and results
 
