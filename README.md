@@ -118,7 +118,8 @@ Clean clones of commit f704b13 and of commit 1e3073e, which changes
 only this section, took 18.4 minutes (1,106 s) and 19.8 minutes
 (1,185 s) under `bash .ci/run` with an empty home folder on 15 cores,
 on 2026-12-27. Other layout builds ran on the machine
-meanwhile. The one-minute load average, CI's own steps included, was 11
+meanwhile. A clean clone of commit d629b97, with fourteen checks, took
+16.0 minutes (962 s) the same day beside a sign-off run. The one-minute load average, CI's own steps included, was 11
 and 7 on average, with peaks of 23 and 12. The step times of the first
 run are listed below.
 
