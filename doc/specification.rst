@@ -604,15 +604,36 @@ lane tap is SLVT and of the fastest kind that fits, since OCV takes a
 tenth of these latencies from the output window (section 6.2).
 
 CTS balances each net that it builds on its own. A last step therefore
-measures the mean arrival of every group of registers at SS, that is the
-registers below one channel gate, below one lane tap or below one leaf
-buffer, and delays each group by ``BUFx2`` stages ahead of the pin that
-feeds it, until every group is within about 10 ps of the latest one. Each
-memory is delayed in the same way to 15 ps before the latest group, so it
-is clocked no later than the registers' mean. A memory's clock-to-output
-of about 240 ps (derated) gains from the earlier clock. The port
-registers are then near the mean arrival without a branch of their own,
-and ``clk_cfg`` is balanced against clk_core in the same step.
+measures the mean arrival at SS, on placement estimates, of every group of
+sinks: the registers below one channel gate, below one lane tap or below
+one leaf buffer, and each memory. It brings the register groups into a
+window from 290 to 310 ps and the memories into one 15 ps earlier, since
+a memory's clock-to-output of about 240 ps (derated) gains from the
+earlier clock. The window has a fixed ceiling above the latest group
+before balance (305.4 ps in run P11) and is about one ``BUFx2`` stage
+wide. Each round adds stages ahead of the pin that feeds a group under the
+window, takes stages out of a group over it, and legalizes, and rounds
+repeat until none changes. Legalizing a chain of a dozen stages moved it
+by more than one stage in run P11, where the balance added stages only and
+aimed at the latest group as it came out. A register that shares its net
+with the inputs of lower clock buffers first gets a leaf buffer of its
+own, because a delay ahead of that net would also move every subtree
+below it. In run P11 three stages for one such register came on top of
+the stages of the 14 leaves below it, which reached 361 ps. The port
+registers are then near the mean arrival without a branch of their own.
+
+The ``clk_cfg`` tree is balanced into the same window as clk_core. Its
+registers exchange data with clk_core registers through the
+configuration bridge and the AXI slave, and its scan chains join clk_core
+chains, and these paths are timed as one synchronous pair (section 6.1).
+The built ``clk_cfg`` tree arrives about 200 ps before the core window,
+and an earlier ``clk_cfg`` would take that much from the hold of every
+path from ``clk_cfg`` to clk_core. The common delay therefore goes in
+once, as one chain of ``BUFx2`` stages ahead of the tree's root buffer, so
+that its legalization moves every ``clk_cfg`` register alike, and the 16
+leaves, which the tree builder brings within about 3 ps of each other,
+take at most a stage each. The flow's final reports give the worst setup
+and hold of the crossing paths both ways, in both modes at SS and FF.
 
 6 Timing budgets
 ================

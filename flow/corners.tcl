@@ -95,6 +95,142 @@ proc lane_clock_nets {} {
     return [get_nets -quiet -of_objects [get_pins -quiet {lane_tap_*/Y lane_half_*/Y lane_rib_*/Y}]]
 }
 
+# The balance stages ahead of a pin, nearest the pin first
+proc balance_stages {pin} {
+    set stages {}
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![string match clock_balance_* [$cell getName]]} {
+            break
+        }
+        if {[$net getITermCount] != 2 || [$net getBTermCount] != 0} {
+            break
+        }
+        lappend stages $cell
+        set net [[$cell findITerm A] getNet]
+    }
+    return $stages
+}
+
+# Registers on the clk_cfg tree and on the other trees, by cell name
+proc tree_registers {} {
+    set block [ord::get_db_block]
+    set front [list [[[$block findInst u_cfg_clock_mux.u_select] findITerm Y] getNet]]
+    set cfg {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[is_register $inst]} {
+                    dict set cfg [$inst getName] 1
+                }
+            }
+        }
+        set front $next
+    }
+    set core {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && ![dict exists $cfg [$inst getName]]} {
+            lappend core [string map {\\ {}} [$inst getName]]
+        }
+    }
+    return [list [lmap name [dict keys $cfg] {string map {\\ {}} $name}] $core]
+}
+
+# Register that drives a scan input, through buffers and inverters
+proc scan_source {inst} {
+    set iterm [$inst findITerm SI]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[is_register $cell]} {
+            return $cell
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+            return ""
+        }
+        set iterm [$cell findITerm A]
+    }
+    return ""
+}
+
+# Worst setup and hold between the clk_cfg tree and the other registers,
+# both ways, one line each. In mode func the two clocks tell them apart.
+# In mode shift both trees carry scan_clk and the paths between them are
+# the scan chains' junctions. A scan input has no other path in that mode,
+# so its own slack is the junction's. A search from or to the tree's 198
+# registers ran for over 15 minutes there.
+proc report_crossings {tag mode} {
+    lassign [tree_registers] cfg core
+    set on_cfg {}
+    foreach name $cfg {
+        dict set on_cfg $name 1
+    }
+    set junctions {}
+    if {$mode ne "func"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![is_register $inst]} {
+                continue
+            }
+            set source [scan_source $inst]
+            if {$source eq ""} {
+                continue
+            }
+            set from [string map {\\ {}} [$source getName]]
+            set to [string map {\\ {}} [$inst getName]]
+            if {[dict exists $on_cfg $from] != [dict exists $on_cfg $to]} {
+                set direction [expr {[dict exists $on_cfg $from] ? "clk_cfg to clk_core" : "clk_core to clk_cfg"}]
+                dict lappend junctions $direction [list $from $to/SI]
+            }
+        }
+    }
+    foreach name {"clk_cfg to clk_core" "clk_core to clk_cfg"} {
+        set figures {}
+        foreach delay {max min} {
+            set paths {}
+            if {$mode eq "func"} {
+                lassign [split $name " "] launch -> capture
+                set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                               -path_delay $delay -group_path_count 1]
+            }
+            set worst ""
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            foreach pair [expr {[dict exists $junctions $name] ? [dict get $junctions $name] : {}}] {
+                set slack [get_property [get_pins [lindex $pair 1]] slack_$delay]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq ""} {
+                error "$tag: no $delay path from $name"
+            }
+            lappend figures [format %.1f $worst]
+        }
+        set count [expr {$mode eq "func" ? "" : " ([llength [dict get $junctions $name]] junctions)"}]
+        puts [format "%s: %s%s, setup %s ps, hold %s ps" $tag $name $count {*}$figures]
+    }
+}
+
 # Lane group spread and latency below each driver, port registers from the
 # mean arrival, per corner
 proc report_clock_structure {tag port_registers} {

@@ -377,9 +377,19 @@ estimate_parasitics -placement
 # ===========================================================================
 
 # The tree builder balances each listed net on its own, so the channel
-# gates, the register leaves, the lane branches and the clk_cfg tree are
-# brought to one arrival here. Each group of registers is moved as a whole
-# by BUFx2 stages ahead of the pin that feeds it, towards the latest group.
+# gates, the register leaves, the lane branches, the memories and the
+# clk_cfg tree are brought to one window here, at SS on placement
+# estimates. The window has a fixed ceiling, and its width is about one
+# BUFx2 stage, so that a group over it can lose a stage without falling
+# under it. In run P11 the latest group
+# before balance was channel gate 6 at 305.4 ps, and the balance then aimed
+# at whichever group came out latest, so its overshoot carried into the
+# next round of stages.
+set balance_ceiling 310.0
+set balance_window  20.0
+set memory_offset   15.0
+set stage_cell      BUFx2_ASAP7_75t_L
+
 read_mode func 1
 estimate_parasitics -placement
 
@@ -408,13 +418,69 @@ proc arrivals {pins} {
 proc add_stages {pin count name} {
     for {set stage 0} {$stage < $count} {incr stage} {
         set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $pin] -buffer_name $name
+        insert_buffer -buffer_cell $::stage_cell -net $net -load_pins [get_pins $pin] -buffer_name $name
     }
 }
 
-# Group of each register clock pin, and the pin that moves the group: the
-# channel's gate, the lane driver, or the leaf buffer of the other registers
-proc balance_groups {} {
+proc remove_stages {pin count} {
+    set cells [lrange [balance_stages $pin] 0 [expr {$count - 1}]]
+    if {![llength $cells]} {
+        return 0
+    }
+    set names [lmap cell $cells {$cell getName}]
+    remove_buffers {*}$names
+    foreach name $names {
+        if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+            error "cts: balance stage $name was not taken out"
+        }
+    }
+    return [llength $names]
+}
+
+# Leaf buffers of their own
+# A register on the same net as the inputs of lower clock buffers would
+# carry their subtrees with it when delayed. In run P11 three stages ahead
+# of clkbuf_2_2_0_clock_tap_net_1_regs, for its own few registers, came on
+# top of the stages of the 14 leaves below it, which reached 361 ps.
+proc split_shared_leaves {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach clock {clk_core clk_cfg} {
+        lassign [register_latencies $clock] latencies mean
+        set by_net {}
+        dict for {pin corners} $latencies {
+            if {[regexp {^(g_channel\\?\[\d+\\?\]\.u_channel|u_lane_out_\d)\.} $pin]} {
+                continue
+            }
+            dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        }
+        dict for {net pins} $by_net {
+            set buffers 0
+            foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+                if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    incr buffers
+                }
+            }
+            if {$buffers == 0} {
+                continue
+            }
+            set cell [expr {[llength $pins] <= 6 ? "BUFx4_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+            lassign [centre_of $pins] x y
+            set name clock_leaf_$split
+            insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
+                -location [list [microns $x] [microns $y]] -buffer_name $name
+            rename_inserted $name clock_leaf_net_$split
+            puts [format "cts: %d registers of %s on a leaf buffer of their own, beside %d buffers" \
+                      [llength $pins] $net $buffers]
+            incr split
+        }
+    }
+    return $split
+}
+
+# Mean arrival and clock of each group, keyed by the pin that moves it:
+# the channel's gate, the lane tap, a memory's buffer, or the leaf buffer
+proc balance_groups {memory_buffers} {
     set groups {}
     foreach clock {clk_core clk_cfg} {
         lassign [register_latencies $clock] latencies mean
@@ -428,93 +494,151 @@ proc balance_groups {} {
                 set key "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
                 set key [regsub {/(Y|GCLK)$} $key {/A}]
             }
-            dict lappend groups $key [dict get $corners slow]
+            dict set clocks $key $clock
+            dict lappend times $key [dict get $corners slow]
         }
     }
-    set means {}
-    dict for {key times} $groups {
-        dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-    return $means
-}
-
-# The forwarded clocks and the lane registers must stay within 10 ps of the
-# core mean, and the other groups within 10 ps of the latest.
-set means [balance_groups]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach {pin mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 11] {
-    puts [format "cts: before balance, %-60s %.1f ps" $pin $mean]
-}
-set chains {}
-dict for {pin mean} $means {
-    set delay [expr {$latest - $mean}]
-    if {$delay > 10} {
-        regsub -all {[^A-Za-z0-9]+} [file dirname $pin] _ base
-        lappend chains $pin clock_balance_$base $delay
-    }
-}
-# Memories go to 15 ps under the latest group, so no later than the
-# registers' mean once those are balanced.
-proc memory_arrivals {buffers} {
     set owners {}
     set pins {}
-    foreach inst $buffers {
+    foreach inst $memory_buffers {
         set name [$inst getName]
         foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
-            lappend owners $name
+            lappend owners $name/A
             lappend pins [get_full_name $pin]
         }
     }
-    set sums {}
-    foreach name $owners time [arrivals $pins] {
-        dict lappend sums $name $time
+    foreach key $owners time [arrivals $pins] {
+        dict set clocks $key memory
+        dict lappend times $key $time
     }
-    set found {}
-    dict for {name times} $sums {
-        dict set found $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {key values} $times {
+        dict set groups $key [list [dict get $clocks $key] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     }
-    return $found
+    return $groups
 }
-dict for {name mean} [memory_arrivals $memory_buffers] {
-    set delay [expr {$latest - 15 - $mean}]
-    if {$delay > 10} {
-        lappend chains $name/A clock_balance_$name $delay
+
+proc report_groups {tag groups} {
+    foreach kind {clk_core clk_cfg memory} {
+        set means {}
+        dict for {key group} $groups {
+            lassign $group clock mean
+            if {$clock eq $kind} {
+                lappend means $mean
+            }
+        }
+        puts [format "cts: %s, %-8s %3d groups, means %.1f to %.1f ps" $tag $kind [llength $means] \
+                  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
     }
 }
 
-puts [format "cts: %d groups, latest mean %.1f ps, %d groups to delay" [dict size $means] $latest \
-          [expr {[llength $chains] / 3}]]
+puts "cts: [split_shared_leaves] shared leaves split"
+set groups [balance_groups $memory_buffers]
+report_groups "before balance" $groups
+foreach {key group} [lrange [lsort -stride 2 -index {1 1} -real -decreasing $groups] 0 9] {
+    puts [format "cts: before balance, %-60s %.1f ps" $key [lindex $group 1]]
+}
 
-# One stage is measured first, then the rest of each chain goes in at once.
-set pins {}
-foreach {pin name delay} $chains {
-    lappend pins $pin
-}
-set start [arrivals $pins]
-foreach {pin name delay} $chains {
-    add_stages $pin 1 $name
-}
-set one [arrivals $pins]
-foreach {pin name delay} $chains first $start second $one {
-    set stage [expr {max(5.0, $second - $first)}]
-    add_stages $pin [expr {max(0, round($delay / $stage) - 1)}] $name
-}
-set end [arrivals $pins]
-foreach {pin name delay} $chains first $start last $end {
-    set added [llength [get_cells $name*]]
-    set stage [expr {$added > 0 ? ($last - $first) / $added : 0}]
-    if {$stage > 0} {
-        add_stages $pin [expr {max(0, round(($delay - ($last - $first)) / $stage))}] $name
+# clk_cfg root
+# The whole clk_cfg tree arrives about 200 ps before the core window. That
+# common delay goes in once, ahead of the tree's root buffer, so the
+# legalization of one chain moves every clk_cfg register alike, and the
+# leaves keep only their differences.
+set cfg_latest 0.0
+dict for {key group} $groups {
+    lassign $group clock mean
+    if {$clock eq "clk_cfg"} {
+        set cfg_latest [expr {max($cfg_latest, $mean)}]
     }
 }
+set cfg_delay [expr {$balance_ceiling - $balance_window / 2 - $cfg_latest}]
+set cfg_roots [get_full_name [get_pins -of_objects [get_nets [$cfg_clock_net getName]] -filter "direction == input"]]
+if {[llength $cfg_roots] != 1} {
+    error "cts: the clk_cfg mux drives [llength $cfg_roots] pins, not one tree root"
+}
+if {$cfg_delay > $balance_window} {
+    set start [lindex [arrivals $cfg_roots] 0]
+    add_stages $cfg_roots 1 clock_balance_cfg_root
+    set stage [expr {max(5.0, [lindex [arrivals $cfg_roots] 0] - $start)}]
+    add_stages $cfg_roots [expr {max(0, round($cfg_delay / $stage) - 1)}] clock_balance_cfg_root
+    set added [llength [balance_stages $cfg_roots]]
+    set reached [expr {[lindex [arrivals $cfg_roots] 0] - $start}]
+    add_stages $cfg_roots [expr {max(0, round(($cfg_delay - $reached) * $added / $reached))}] clock_balance_cfg_root
+    set added [llength [balance_stages $cfg_roots]]
+    set reached [expr {[lindex [arrivals $cfg_roots] 0] - $start}]
+    puts [format "cts: clk_cfg root delayed %.1f ps by %d stages, for %.1f ps" $reached $added $cfg_delay]
+}
 
-detailed_placement
-estimate_parasitics -placement
-set means [balance_groups]
-puts [format "cts: after balance, group means %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] \
-          [tcl::mathfunc::max {*}[dict values $means]]]
-dict for {name mean} [memory_arrivals $memory_buffers] {
-    puts [format "cts: after balance, %s clock pins at %.1f ps" $name $mean]
+# Rounds of stages
+# Each round adds stages to the groups under the window and takes them
+# from the groups over it, then legalizes and times again, because
+# legalizing a chain of a dozen stages moved it by more than a stage.
+set stage_delay {}
+for {set round 1} {$round <= 5} {incr round} {
+    set groups [balance_groups $memory_buffers]
+    set removed 0
+    set late {}
+    set short {}
+    dict for {key group} $groups {
+        lassign $group clock mean
+        set top [expr {$clock eq "memory" ? $balance_ceiling - $memory_offset : $balance_ceiling}]
+        set aim [expr {$top - $balance_window / 2}]
+        set stage [expr {[dict exists $stage_delay $key] ? [dict get $stage_delay $key] : 18.0}]
+        if {$mean > $top} {
+            set taken [remove_stages $key [expr {int(($mean - $top + $balance_window) / $stage)}]]
+            incr removed $taken
+            if {!$taken} {
+                lappend late $key $mean
+            }
+        } elseif {$mean < $top - $balance_window} {
+            dict set short $key [expr {$aim - $mean}]
+        }
+    }
+
+    # A group's first stage is timed before the rest go in.
+    set new [lmap key [dict keys $short] {
+        if {[dict exists $stage_delay $key]} continue
+        set key
+    }]
+    set added 0
+    if {[llength $new]} {
+        set before [arrivals $new]
+        foreach key $new {
+            regsub -all {[^A-Za-z0-9]+} [file dirname $key] _ base
+            add_stages $key 1 clock_balance_$base
+            incr added
+        }
+        foreach key $new first $before second [arrivals $new] {
+            dict set stage_delay $key [expr {max(5.0, $second - $first)}]
+            dict set short $key [expr {[dict get $short $key] - ($second - $first)}]
+        }
+    }
+    dict for {key delay} $short {
+        regsub -all {[^A-Za-z0-9]+} [file dirname $key] _ base
+        set count [expr {max(0, round($delay / [dict get $stage_delay $key]))}]
+        add_stages $key $count clock_balance_$base
+        incr added $count
+    }
+
+    puts [format "cts: round %d, %d stages added, %d taken out" $round $added $removed]
+    foreach {key mean} $late {
+        puts [format "cts: round %d, %s at %.1f ps is over the window without stages" $round $key $mean]
+    }
+    if {$added == 0 && $removed == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+set groups [balance_groups $memory_buffers]
+report_groups "after balance" $groups
+dict for {key group} $groups {
+    lassign $group clock mean
+    set top [expr {$clock eq "memory" ? $balance_ceiling - $memory_offset : $balance_ceiling}]
+    if {$mean > $top || $mean < $top - $balance_window} {
+        puts [format "cts: after balance, %s %s at %.1f ps, outside %.1f to %.1f ps" $clock $key $mean \
+                  [expr {$top - $balance_window}] $top]
+    }
 }
 report_clock_structure cts [north_port_registers]
 

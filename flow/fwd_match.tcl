@@ -12,10 +12,13 @@ set groups    {0 1 2 3}
 set transition_limit 40.0
 set flavours         {L R SL}
 
-# The window is shared out towards the block's own aims at sign-off,
-# +5 ps of setup at SS and +3 ps of hold at both corners: each branch is
-# scored by the smaller of its setup and hold slack less these aims.
-set setup_aim {slow 5.0 fast 0.0}
+# The window is shared out towards the block's own aims for these ports
+# at sign-off, +4 ps of setup at SS and +3 ps of hold at both corners:
+# each branch is scored by the smaller of its setup and hold slack less
+# these aims. Setup and hold together have only about 7.5 ps at SS
+# (Specification, section 6.2), so the +5 ps setup aim of the other
+# paths would leave hold short here.
+set setup_aim {slow 4.0 fast 0.0}
 set hold_aim  3.0
 
 # The forwarded-clock branch of a group, from its port back to the net

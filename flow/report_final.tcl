@@ -17,6 +17,7 @@ file mkdir [file dirname $report]
 open_signoff_session $::env(INPUT_DB) [file rootname $::env(INPUT_DB)].spef $mode $corner \
     [file join [file dirname $report] liberty ${mode}_$corner]
 report_corners report_final
+report_crossings report_final $mode
 if {$mode eq "func"} {
     report_clock_structure report_final [north_port_registers]
 }
