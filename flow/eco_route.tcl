@@ -161,6 +161,12 @@ puts "eco_route: [llength $check_boxes] rule check boxes"
 # offsets count from the last point of the path, on the path's layer.
 # The router rejects a special net with routing guides (DRT-0218), so the
 # guides of held nets are kept aside and made again afterwards.
+#
+# The router reads a special box of shape type NONE as a path with extended
+# ends and adds half the wire width at both ends. The copies are therefore
+# given another shape type (COREWIRE), which it reads with truncated ends,
+# so that it sees the held shapes exactly. With NONE every held wire end on
+# M3 was read 9 nm too long, which hid the corner spacing to new wires.
 set rect_opcode    14
 set operand_opcode 11
 set shape [odb::dbWirePathShape]
@@ -314,10 +320,10 @@ foreach net $held {
     foreach item $shapes {
         if {[lindex $item 0] eq "via"} {
             lassign $item kind via x y
-            odb::dbSBox_create $swire $via $x $y NONE
+            odb::dbSBox_create $swire $via $x $y COREWIRE
         } else {
             lassign $item kind layer x0 y0 x1 y1 direction
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE $direction
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $direction
         }
         incr held_shapes
     }
@@ -563,10 +569,8 @@ if {![file exists $stage_dir/reports/eco_check_boxes.txt]} {
 
 # Rule check against the input
 #
-# The router's own check does not report corner spacing between a new
-# wire and its held neighbours that a fresh session finds. Such markers
-# were left to sign-off at first, and sign-off's routing check failed on
-# all six of them in run P11, so every new marker fails the stage.
+# Every new marker fails the stage, because sign-off's routing check
+# failed on the six corner-spacing markers that run P11 had left here.
 foreach {label database} [list before $::env(INPUT_DB) after $routed] {
     run_session check_$label [list ECO_ROUTE_CHECK_DB $database \
                                    ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
