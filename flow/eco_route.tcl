@@ -10,13 +10,14 @@ set stage_dir $::env(STAGE_DIR)
 # Rule check session
 # ===========================================================================
 
-# Markers of ECO_ROUTE_CHECK_DB in the boxes of the route, written to
-# ECO_ROUTE_CHECK_REPORT. A fresh session reads every net as plain routing.
+# Markers of ECO_ROUTE_CHECK_DB in the boxes listed in ECO_ROUTE_CHECK_BOXES,
+# written to ECO_ROUTE_CHECK_REPORT. A fresh session reads every net as
+# plain routing.
 if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
     read_db $::env(ECO_ROUTE_CHECK_DB)
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
                        -clock  $clock_bottom_layer-$signal_top_layer
-    set handle [open $stage_dir/reports/eco_check_boxes.txt]
+    set handle [open $::env(ECO_ROUTE_CHECK_BOXES)]
     set check_boxes [split [read -nonewline $handle] "\n"]
     close $handle
     set text ""
@@ -41,8 +42,9 @@ if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
 # Routing session
 # ===========================================================================
 
-# Routes every signal net without wires in ECO_ROUTE_INPUT and writes
-# ECO_ROUTE_OUTPUT.
+# Routes every signal net without wires in ECO_ROUTE_INPUT, leaving free
+# the nets named in ECO_ROUTE_FREE, writes ECO_ROUTE_OUTPUT and lists its
+# rule check boxes in ECO_ROUTE_BOXES.
 if {[info exists ::env(ECO_ROUTE_INPUT)]} {
 
 read_db $::env(ECO_ROUTE_INPUT)
@@ -79,8 +81,14 @@ foreach net [$block getNets] {
         lappend to_route [$net getName]
     }
 }
+set marker_nets {}
+if {[info exists ::env(ECO_ROUTE_FREE)]} {
+    foreach name $::env(ECO_ROUTE_FREE) {
+        dict set marker_nets $name 1
+    }
+}
 puts "eco_route: [llength $to_route] signal nets to route, [llength $held] routed nets held"
-if {![llength $to_route]} {
+if {![llength $to_route] && ![dict size $marker_nets]} {
     write_db $::env(ECO_ROUTE_OUTPUT)
     exit
 }
@@ -141,8 +149,7 @@ while {$merged} {
     }
     set check_boxes $result
 }
-file mkdir $stage_dir/reports
-set handle [open $stage_dir/reports/eco_check_boxes.txt w]
+set handle [open $::env(ECO_ROUTE_BOXES) w]
 puts $handle [join $check_boxes "\n"]
 close $handle
 puts "eco_route: [llength $check_boxes] rule check boxes"
@@ -290,9 +297,10 @@ foreach net $held {
         }
     }
 
-    # A net near a cell to route stays free if one of its shapes meets a window
-    set free 0
-    if {[llength $x_min] && [meets_window [tcl::mathfunc::min {*}$x_min] [tcl::mathfunc::min {*}$y_min] \
+    # A net of a new marker stays free, and so does a net near a cell to
+    # route if one of its shapes meets a window
+    set free [dict exists $marker_nets [$net getName]]
+    if {!$free && [llength $x_min] && [meets_window [tcl::mathfunc::min {*}$x_min] [tcl::mathfunc::min {*}$y_min] \
                                            [tcl::mathfunc::max {*}$x_max] [tcl::mathfunc::max {*}$y_max]]} {
         foreach x0 $x_min y0 $y_min x1 $x_max y1 $y_max {
             if {[meets_window $x0 $y0 $x1 $y1]} {
@@ -332,7 +340,13 @@ foreach net $held {
     $net setSpecial
 }
 set held $kept
-puts "eco_route: [llength $released] routed nets over new cells left free: [lmap net $released {$net getName}]"
+set freed_for_markers [llength [lmap net $released {
+    expr {[dict exists $marker_nets [$net getName]] ? 1 : [continue]}
+}]]
+if {[dict size $marker_nets] && !$freed_for_markers} {
+    error "eco_route: none of the nets of the new markers is a routed signal net ([dict keys $marker_nets])"
+}
+puts "eco_route: [llength $released] routed nets left free: [lmap net $released {$net getName}]"
 puts "eco_route: $held_shapes shapes of held nets copied into special wiring"
 
 # Stored pin access
@@ -408,6 +422,7 @@ puts "eco_route: $changed of [llength $held] held wires differ from the input"
 
 # A free net that the router moved is checked over its whole new extent
 set moved 0
+set moved_for_markers 0
 foreach net $released {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -417,6 +432,9 @@ foreach net $released {
         continue
     }
     incr moved
+    if {[dict exists $marker_nets [$net getName]]} {
+        incr moved_for_markers
+    }
     set x_min {}
     set y_min {}
     set x_max {}
@@ -434,10 +452,13 @@ foreach net $released {
     lappend check_boxes [list [expr {[tcl::mathfunc::min {*}$x_min] - $margin}] [expr {[tcl::mathfunc::min {*}$y_min] - $margin}] \
                               [expr {[tcl::mathfunc::max {*}$x_max] + $margin}] [expr {[tcl::mathfunc::max {*}$y_max] + $margin}]]
 }
-set handle [open $stage_dir/reports/eco_check_boxes.txt w]
+set handle [open $::env(ECO_ROUTE_BOXES) w]
 puts $handle [join $check_boxes "\n"]
 close $handle
 puts "eco_route: $moved of [llength $released] free nets rerouted, [llength $check_boxes] rule check boxes"
+if {[dict size $marker_nets]} {
+    puts "eco_route: $freed_for_markers nets freed for markers, $moved_for_markers of them rerouted"
+}
 
 if {![file exists $drc_report]} {
     error "eco_route: the router wrote no violation report ($drc_report)"
@@ -495,11 +516,10 @@ exit
 
 # Every routed net is held as special wiring in the route, so the router
 # builds workers only around the unrouted nets and its peak follows the
-# database and its shapes. The routing session peaked at 1.45 GB on a
-# routed block of 10,522 instances (run record E01, section 4), which
-# scaled by the instance count gives about 17 GB for tgen's 124,000. The
-# machine has no swap, so only MemAvailable counts, and the stage is not
-# started on less than 20 GB of it.
+# database and its shapes. On tgen in run P11 the routing session peaked
+# at 13.0 GB and the rule check sessions, which run one at a time, at
+# 15.1 GB. The machine has no swap, so only MemAvailable counts, and the
+# stage is not started on less than 20 GB of it.
 source flow/route_memory.tcl
 require_memory eco_route 20
 
@@ -508,7 +528,6 @@ require_memory eco_route 20
 # ===========================================================================
 
 file mkdir $stage_dir/reports $stage_dir/logs
-file delete $stage_dir/reports/eco_check_boxes.txt
 
 # One session of this script under the routing lock, with SETTINGS as
 # environment variables
@@ -558,37 +577,98 @@ proc report_markers {file} {
     return [lsort -unique $markers]
 }
 
+proc read_boxes {file} {
+    set handle [open $file]
+    set boxes [split [read -nonewline $handle] "\n"]
+    close $handle
+    return [lsearch -all -inline -not -exact $boxes ""]
+}
+
+proc write_boxes {file boxes} {
+    set handle [open $file w]
+    puts $handle [join $boxes "\n"]
+    close $handle
+}
+
 # Route
 
-set routed $stage_dir/reports/eco_route.odb
-run_session route [list ECO_ROUTE_INPUT $::env(INPUT_DB) ECO_ROUTE_OUTPUT $routed]
-if {![file exists $stage_dir/reports/eco_check_boxes.txt]} {
+set routed      $stage_dir/reports/eco_route.odb
+set route_boxes $stage_dir/reports/eco_route_boxes.txt
+file delete $route_boxes
+run_session route [list ECO_ROUTE_INPUT $::env(INPUT_DB) ECO_ROUTE_OUTPUT $routed ECO_ROUTE_BOXES $route_boxes]
+if {![file exists $route_boxes]} {
     file copy -force $routed $::env(OUTPUT_DB)
     exit
 }
 
-# Rule check against the input
+# Rule check and repair rounds
 #
-# Every new marker fails the stage, because sign-off's routing check
-# failed on the six corner-spacing markers that run P11 had left here.
-foreach {label database} [list before $::env(INPUT_DB) after $routed] {
-    run_session check_$label [list ECO_ROUTE_CHECK_DB $database \
-                                   ECO_ROUTE_CHECK_REPORT $stage_dir/reports/eco_check_$label.rpt]
-}
-set before [lmap marker [report_markers $stage_dir/reports/eco_check_before.rpt] {lrange $marker 0 1}]
-set found {}
-set failing 0
-foreach marker [report_markers $stage_dir/reports/eco_check_after.rpt] {
-    if {[lrange $marker 0 1] ni $before} {
-        lappend found $marker
-        incr failing
+# Every new marker against the input fails the stage, because sign-off's
+# routing check failed on the six corner-spacing markers that run P11 had
+# left. The nets of each new marker, held ones included, are left free for
+# one more route of the routed database, at most three times. The input is
+# checked again only in boxes that a round adds.
+set repair_rounds 3
+set check_boxes   [read_boxes $route_boxes]
+set input_checked {}
+set before        {}
+set freed         {}
+for {set round 0} {1} {incr round} {
+    set suffix [expr {$round ? "_$round" : ""}]
+
+    set unchecked [lmap box $check_boxes {expr {$box in $input_checked ? [continue] : $box}}]
+    if {[llength $unchecked]} {
+        set boxes_file $stage_dir/reports/eco_check_boxes_before$suffix.txt
+        set report     $stage_dir/reports/eco_check_before$suffix.rpt
+        write_boxes $boxes_file $unchecked
+        run_session check_before$suffix [list ECO_ROUTE_CHECK_DB $::env(INPUT_DB) \
+                                              ECO_ROUTE_CHECK_BOXES $boxes_file ECO_ROUTE_CHECK_REPORT $report]
+        lappend before {*}[lmap marker [report_markers $report] {lrange $marker 0 1}]
+        lappend input_checked {*}$unchecked
+    }
+
+    set boxes_file $stage_dir/reports/eco_check_boxes$suffix.txt
+    set report     $stage_dir/reports/eco_check_after$suffix.rpt
+    write_boxes $boxes_file $check_boxes
+    run_session check_after$suffix [list ECO_ROUTE_CHECK_DB $routed \
+                                         ECO_ROUTE_CHECK_BOXES $boxes_file ECO_ROUTE_CHECK_REPORT $report]
+    set found [lmap marker [report_markers $report] {
+        expr {[lrange $marker 0 1] in $before ? [continue] : $marker}
+    }]
+    puts "eco_route: round $round, [llength [lsort -unique $before]] markers in the check boxes\
+          before the route, [llength $found] new after it"
+    foreach marker $found {
+        puts "eco_route: new marker $marker"
+    }
+    if {![llength $found]} {
+        break
+    }
+    if {$round == $repair_rounds} {
+        error "eco_route: [llength $found] new markers after $repair_rounds repair rounds, see $report"
+    }
+
+    # Report names keep their escapes, so the sources are split on spaces
+    set nets {}
+    foreach marker $found {
+        foreach source [split [lindex $marker 2] " "] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets $name
+            }
+        }
+    }
+    set nets [lsort -unique $nets]
+    lappend freed {*}$nets
+    puts "eco_route: round [expr {$round + 1}] frees [llength $nets] nets of the new markers: $nets"
+    set repaired $stage_dir/reports/eco_route_[expr {$round + 1}].odb
+    file delete $route_boxes
+    run_session route_[expr {$round + 1}] [list ECO_ROUTE_INPUT $routed ECO_ROUTE_OUTPUT $repaired \
+                                               ECO_ROUTE_BOXES $route_boxes ECO_ROUTE_FREE $nets]
+    set routed $repaired
+    foreach box [read_boxes $route_boxes] {
+        if {$box ni $check_boxes} {
+            lappend check_boxes $box
+        }
     }
 }
-puts "eco_route: [llength $before] markers in the check boxes before the route, [llength $found] new after it"
-foreach marker $found {
-    puts "eco_route: new marker $marker"
-}
-if {$failing} {
-    error "eco_route: $failing new markers, see $stage_dir/reports/eco_check_after.rpt"
-}
+puts "eco_route: [llength [lsort -unique $freed]] nets freed for markers in $round repair rounds"
 file copy -force $routed $::env(OUTPUT_DB)
