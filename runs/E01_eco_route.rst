@@ -136,7 +136,8 @@ three of the same kind, so its checker does not see them with the
 neighbours held or plain. The full route of gcd itself left one such
 marker. They were listed by the stage and left to sign-off at first. On
 tgen, sign-off's routing check failed on such markers (run record P11,
-section 8), and the stage now fails on every new marker.
+section 8), and the stage now fails on every new marker. Run record E02
+gives their cause beside held wires.
 
 The memory check of the stage is sized from the routing session on the
 larger block. Its peak of 1.45 GB, scaled by tgen's 124,000 instances,

@@ -33,10 +33,12 @@ and area are those of its full sign-off, the record run at commit
 (runs/release_1.0.rst). Runs P01a and P01b were
 made before the first commit, at ``PENDING_EDGES`` = 6, so they name no
 commit. Trials of the incremental route on two ORFS blocks, which
-decided its method, are recorded in runs/E01_eco_route.rst and have no
-row below. Run P11 was built from an empty folder, its stages through the
-detailed route at commits 3f102a4 and ab63f3f and those from the ECO on up
-to commit 97dc832 (sections 5 and 6); its WNS and hold are
+decided its method, are recorded in runs/E01_eco_route.rst, and its
+attempts on run P11's ECO database after the corner-spacing markers in
+runs/E02_eco_corner.rst. Neither has a row below. Run P11 was built
+from an empty folder, its stages through the detailed route at commits
+3f102a4 and ab63f3f and those from the ECO on up to commit 97dc832
+(sections 5 and 6); its WNS and hold are
 the flow's final reports, timed as sign-off times them, and its DRC
 column counts the router's violations.
 

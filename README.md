@@ -29,9 +29,12 @@ the ECO and the forwarded-clock matching at +5 ps of setup at SS and +3 ps
 of hold. Run P11 is its first build from an empty folder
 (runs/P11_closure.rst). Of sign-off's checks only slack and routing have
 been run on it: slack passed, and routing failed on six corner-spacing
-markers that the incremental route left beside held wires, on which that
-stage now fails. The figures in the table below remain run P10's and
-release 1.0's.
+markers that the incremental route left beside held wires. That stage now
+gives the router the held wires with their true ends, frees the nets of
+any new marker for up to three more routes, and fails on a marker that is
+left. Run again on P11's ECO database, it ended with no new marker
+(runs/E02_eco_corner.rst). The figures in the table below remain run
+P10's and release 1.0's.
 
 ## Targets and results
 
