@@ -742,6 +742,28 @@ the routed and extracted database, one corner a session, the stages are
 then taken to RVT or SLVT (section 5.2) so that both corners sit in the
 window with the largest margin.
 
+Setup and hold at the pins share this window. For one bit at one corner,
+let Ld be the data path's latency from the lane tap's output to its pin
+and Lc the forwarded clock's, both nominal. The common path above the tap
+cancels, and with the derates of 5% the two slacks are
+
+* setup: S = 13 + 0.95 Lc - 1.05 Ld,
+* hold: H = 32 + 0.95 Ld - 1.05 Lc,
+
+so that S + H = 45 - 0.1 (Ld + Lc) for one bit and edge. The worst setup
+and the worst hold of a group fall on different bits and edges, and the
+spread D between them also comes off, so the group can have at most
+S + H = 45 - 0.1 (Ld + Lc) - D. In run P11 at SS, ``ser_data[33]`` had
+Ld = 124.1 ps (130.3 ps derated) from ``lane_tap_0`` through its rib,
+register, inverter and port buffer, and Lc = 127.8 ps (121.4 ps derated)
+through the gate, six matching stages and the port buffer, so the
+derates took 25.2 ps. The matched groups then had 7.2 to 7.7 ps of setup
+and hold together, which puts D at about 12 ps. Setup of +5 ps and hold
+of +3 ps would need 8 ps, so the block's own aim on these ports is +4 ps
+of setup at SS with +3 ps of hold at SS and FF, and the matching shares
+the window out towards these aims. More would need shorter branches below
+the tap, since each 10 ps less of Ld + Lc gives back 1 ps.
+
 6.3 Forwarded clocks
 --------------------
 
