@@ -7,6 +7,7 @@ source flow/route_memory.tcl
 require_memory global_route 8
 
 source flow/corners.tcl
+source flow/clock_estimate.tcl
 open_corners $::env(INPUT_DB)
 set_clock_wire_model
 read_mode func 1
@@ -42,6 +43,7 @@ foreach line [split $routing_log "\n"] {
 # routing and stay out of this two-corner repair.
 global_route -start_incremental
 estimate_parasitics -global_routing
+estimate_clock_nets
 
 # Clock balance on the global routes. The balance stages of the tree stage
 # are set on placement estimates. On
@@ -128,6 +130,7 @@ foreach name $trimmed {
     }
 }
 estimate_parasitics -global_routing
+estimate_clock_nets
 set_false_path -to [get_ports {ser_data[*]}]
 # The lane registers' output nets keep their fixed inverters alone.
 set lane_clock_nets [concat [lane_clock_nets] [get_nets -of_objects [get_pins u_lane_out_*.ser_data*/QN]]]
@@ -151,6 +154,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/reports/congest
 # trial on P07's tree database (run record P07, section 4).
 global_route -start_incremental
 estimate_parasitics -global_routing
+estimate_clock_nets
 set_dont_touch $lane_clock_nets
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 unset_dont_touch $lane_clock_nets
@@ -173,6 +177,7 @@ check_antennas -report_file $stage_dir/reports/antenna_global.rpt
 # The estimate is kept, one SPEF a corner, for the comparison with the
 # extracted timing of the detailed route (make estimate-compare).
 estimate_parasitics -global_routing -spef_file $stage_dir/reports/global_estimate.spef
+estimate_clock_nets $stage_dir/reports/global_estimate.spef
 report_corners global_route
 report_clock_structure global_route [north_port_registers]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end \
