@@ -608,7 +608,7 @@ views-alone: $(FINAL)/6_final.odb $(VIEWS)/tgen.spef $(VIEWS)/tgen_func.sdc $(VI
 # files that the steps leave
 .PHONY: stage-times
 stage-times:
-	$(PYTHON_EXE) scripts/stage_times.py $(BUILD)
+	$(PYTHON_EXE) scripts/stage_times.py $(patsubst %/tgen,%,$(BUILD))
 
 # Document includes from a run, named by RUN
 pin-map: $(FINAL)/6_final.odb

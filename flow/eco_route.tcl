@@ -518,10 +518,11 @@ exit
 # builds workers only around the unrouted nets and its peak follows the
 # database and its shapes. On tgen in run P11 the routing session peaked
 # at 13.0 GB and the rule check sessions, which run one at a time, at
-# 15.1 GB. The machine has no swap, so only MemAvailable counts, and the
-# stage is not started on less than 20 GB of it.
+# 15.1 GB, and in run T01 the stage peaked at 20.0 GB. The machine has no
+# swap, so only MemAvailable counts, and the stage is not started on less
+# than 24 GB of it.
 source flow/route_memory.tcl
-require_memory eco_route 20
+require_memory eco_route 24
 
 # ===========================================================================
 # Route and check

@@ -161,7 +161,7 @@ another value redoes that stage.
 Every routing stage first checks the memory that the machine has
 available, without counting swap, and stops at once, saying what it
 needs, when it is short: the global route needs 8 GB, the detailed route
-36 GB and the incremental route 20 GB. Run a second build beside the
+36 GB and the incremental route 24 GB. Run a second build beside the
 detailed route only on a machine with more than 64 GB. The stages of run
 P11, from an empty folder on a machine of 15 cores and 47 GB without
 swap, took the times below (`make stage-times`).
