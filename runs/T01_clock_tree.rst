@@ -1,0 +1,204 @@
+..  ---------------------------------------------------------------------------
+..  T01_clock_tree.rst : tree balance window on run P11's placement
+..  ---------------------------------------------------------------------------
+
+=====================================================================
+T01 Tree balance in a fixed window, on run P11's placement
+=====================================================================
+
+Run T01 redid the stages from the clock tree on, at ``THREADS=10``, on
+run P11's placed database in a folder of its own
+(``/var/cache/tgen-dev``). The stages up to placement were not run again,
+since the content of their inputs had not changed. The tree stage ran
+with the tree script of commit 9c9eae6, and the stages from the global
+route on ran at commit 41cd8cc, which adds the incremental route of run
+record E02.
+
+1 Cause of P11's late registers
+===============================
+
+P11's tree stage read clk_core registers up to 361.3 ps at SS on
+placement estimates, and its final report up to 369.5 ps. The latest
+groups were not the ``clk_cfg`` leaves. They were 14 leaves of
+``clock_tap_net_1``, which the tree builder hangs below
+``clkbuf_2_2_0_clock_tap_net_1_regs``, a buffer that also clocks one
+register of its own. The balance keyed that register's group by the
+buffer's input and put three ``BUFx2`` stages there, which delayed the
+14 leaves below as well, on top of the one stage that each of them got
+for itself. The lines of a trace of the clock path of
+``clkbuf_leaf_19_clock_tap_net_1_regs`` on P11's ``4_1_tree.odb`` are
+below (arrival at SS on placement estimates).
+
+.. code-block:: text
+
+   clkbuf_leaf_19_clock_tap_net_1_regs/A                 338.8 ps
+   clock_balance_clkbuf_leaf_19_clock_tap_net_1_regs...  302.8 ps
+   clkbuf_2_2_0_clock_tap_net_1_regs/A                   257.7 ps
+   clock_balance_clkbuf_2_2_0_clock_tap_net_1_regs...    234.6, 216.3, 195.0 ps
+   clkbuf_0_clock_tap_net_1_regs/A                       172.9 ps
+
+The balance also aimed at the latest group as it came out, added stages
+only, and legalized once at the end. The 16 ``clk_cfg`` leaves, which
+the tree builder brings within 2.5 ps of each other at about 88 ps, each
+took a chain of 13 or 14 stages, 220 cells in all, whose legalization
+spread them from 316 to 344 ps.
+
+2 Fix
+=====
+
+The balance now aims at a fixed window, 290 to 310 ps at SS on placement
+estimates for register groups and 15 ps earlier for the memories, about
+one stage wide (Cowfish-TGEN specification, section 5.2). In rounds, it
+adds stages to the groups under the window, takes stages out of the
+groups over it, and legalizes, until no group changes. A register that
+shares its net with lower clock buffers first gets a leaf buffer of its
+own. The common delay of ``clk_cfg`` goes in once, as one chain ahead of
+its root buffer. The global-route stage no longer trims balance stages,
+since it did so on estimates that read the tree about 30 ps late (run
+record P11, section 4).
+
+3 Tree stage
+============
+
+The tree stage's lines of T01 are below.
+
+.. code-block:: text
+
+   cts: 1 registers of clknet_2_2_0_clock_tap_net_1_regs on a leaf buffer of their own, beside 9 buffers
+   cts: before balance, clk_core 118 groups, means 199.7 to 305.4 ps
+   cts: before balance, clk_cfg   16 groups, means 86.7 to 89.2 ps
+   cts: before balance, memory    12 groups, means 208.8 to 263.5 ps
+   cts: clk_cfg root delayed 210.6 ps by 12 stages, for 210.8 ps
+   cts: round 1, 188 stages added, 0 taken out
+   cts: round 2, 41 stages added, 0 taken out
+   cts: round 3, 0 stages added, 0 taken out
+   cts: after balance, clk_core 118 groups, means 283.8 to 310.4 ps
+   cts: after balance, clk_cfg   16 groups, means 304.5 to 307.0 ps
+   cts: after balance, memory    12 groups, means 276.8 to 283.0 ps
+   cts: slow clk_core registers 18830, latency 281.8 to 314.5 ps, skew 32.7 ps, mean 298.4 ps
+   cts: fast clk_core registers 18830, latency 179.4 to 215.6 ps, skew 36.3 ps, mean 196.4 ps
+
+Three groups stayed up to 0.4 ps over the ceiling without stages to take
+out, and ``lane_tap_0`` stayed at 283.8 ps, under the window, since one
+stage ahead of the lane tap moves it by more than the gap. The stage took
+1,544 s, against 980 s in P11, for the extra timing of each round.
+
+4 Global route
+==============
+
+The global-route stage's figures of P11 and T01 are below (SS unless
+stated, on the stage's estimates, which read the tree late).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - P11
+     - T01
+   * - clk_core registers at SS
+     - 291.1 to 399.2 ps, skew 108.1 ps
+     - 294.3 to 341.1 ps, skew 46.8 ps
+   * - clk_core registers at FF
+     -
+     - 189.1 to 248.6 ps, skew 59.5 ps
+   * - Balance stages trimmed
+     - 20
+     - none (trim removed)
+   * - Setup WNS at SS, func
+     - -45.6 ps
+     - -3.4 ps
+   * - Hold WNS at FF, func
+     - -3.9 ps
+     - +9.3 ps
+   * - Overflow
+     - 0 (22.77% of tracks)
+     - 0 (22.69% of tracks)
+   * - Stage time
+     - 1,643 s
+     - 541 s
+
+5 Detailed route to the final layout
+====================================
+
+The detailed route ended with 0 violations in 2,895 s at a peak of
+30.8 GB, against 5,486 s and 32.1 GB in P11. The ECO's setup repair found no
+path under its 10 ps margin (RSZ-0098), where P11's found 33, and the
+ECO added 3 hold buffers on scan inputs. The
+incremental route of its 6 nets ended with no new marker in 417 s at a
+peak of 20.0 GB, so the stage now asks for 24 GB. The forwarded-clock
+matching took 17 Vt swaps in one round and left no miss of the window or
+the transition limit. Its figures after matching are below (ps, as
+sign-off times them).
+
+.. code-block:: text
+
+   Group Corner Figure      Clock     Setup      Hold    Margin      Slew  Worst pins
+   0     SS     after       375.8       4.2       3.3       3.3      13.9  ser_data[40], ser_data[20]
+   1     SS     after       393.0       4.6       3.3       3.3      14.0  ser_data[121], ser_data[117]
+   2     SS     after       395.5       4.4       3.4       3.4      14.1  ser_data[170], ser_data[148]
+   3     SS     after       382.6       3.7       3.4       3.4      13.9  ser_data[192], ser_data[236]
+   0     FF     after       239.3       4.7      18.0       4.7       7.8  ser_data[1], ser_data[20]
+
+Group 3 misses the aim of +4 ps setup at SS by 0.3 ps. Its setup and hold
+together hold 7.1 ps, so +4 ps with +3 ps would fit, but no Vt swap of
+its matching stages gave that split. The stage times are below
+(``make stage-times``; the stages up to placement are P11's).
+
+==========================  =======  ========  =======  ========
+Stage                       P11 min  P11 GB    T01 min  T01 GB
+==========================  =======  ========  =======  ========
+Clock tree                     28.3       2.9     32.9       3.2
+Global route                   27.4       3.7      9.0       3.6
+Detailed route                 91.4      32.1     48.2      30.8
+ECO                             8.5       4.7      4.7       4.7
+Incremental route              18.3      15.1      6.9      20.0
+Matching                       11.7       2.2      7.0       2.2
+Final layout and reports        8.2       3.2      6.0       3.2
+==========================  =======  ========  =======  ========
+
+6 Final reports
+===============
+
+The flow's final reports, one mode and corner a session as sign-off
+times them, read as below (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - P11
+     - T01
+   * - Setup at SS, func, worst (``ser_data``)
+     - +4.1
+     - +3.7
+   * - Setup at SS, func, among registers and port budgets
+     - +8.3
+     - +19.6
+   * - Hold at SS and FF, func
+     - +3.1, +6.4
+     - +3.3, +7.0
+   * - Hold at SS and FF, shift
+     - +4.9, +6.4
+     - +17.9, +7.0
+   * - clk_core registers at SS
+     - 265.1 to 369.5, skew 104.4
+     - 264.7 to 317.7, skew 53.0
+   * - clk_core registers at FF
+     -
+     - 174.3 to 216.8, skew 42.5
+
+The paths between the ``clk_cfg`` tree and the other registers, which the
+final reports now list, read as below (setup, hold, in ps).
+
+=====  ======  ========================  ========================
+Mode   Corner  clk_cfg to clk_core       clk_core to clk_cfg
+=====  ======  ========================  ========================
+func   SS      +98.5, +88.7              +234.7, +24.3
+func   FF      +356.6, +16.0             +299.2, +22.3
+shift  SS      +9709.0, +105.3           +9783.2, +37.5
+shift  FF      +9862.3, +17.1            +9844.6, +38.4
+=====  ======  ========================  ========================
+
+In mode shift the two trees meet at one scan junction each way.

@@ -25,16 +25,23 @@ The main branch holds the work towards release 1.1, which is not signed
 off yet. Its flow no longer uses the tool's mirroring step, whose result
 changed from run to run, routes the ECO's nets alone with every other
 wire held, checks the free memory ahead of every routing stage, and aims
-the ECO and the forwarded-clock matching at +5 ps of setup at SS and +3 ps
-of hold. Run P11 is its first build from an empty folder
-(runs/P11_closure.rst). Of sign-off's checks only slack and routing have
-been run on it: slack passed, and routing failed on six corner-spacing
-markers that the incremental route left beside held wires. That stage now
-gives the router the held wires with their true ends, frees the nets of
-any new marker for up to three more routes, and fails on a marker that is
-left. Run again on P11's ECO database, it ended with no new marker
-(runs/E02_eco_corner.rst). The figures in the table below remain run
-P10's and release 1.0's.
+the ECO at +5 ps of setup at SS and +3 ps of hold, and the forwarded-clock
+matching at +4 ps of setup on the serializer outputs, whose window holds
+about 7.5 ps of setup and hold together (Cowfish-TGEN specification,
+section 6.2). Run P11 is its first build from an empty folder
+(runs/P11_closure.rst). Its clock tree overshot the specification's
+insertion and skew, and sign-off's routing check failed on six
+corner-spacing markers of the incremental route. The tree's balance now
+aims at a fixed window and takes stages out as well as adding them, and
+the incremental route gives the router the held wires with their true
+ends (runs/E02_eco_corner.rst). Run T01 redid the stages from the tree on
+P11's placement (runs/T01_clock_tree.rst): clk_core reads 264.7 to
+317.7 ps at SS, a skew of 53.0 ps, setup is +19.6 ps among registers and
++3.7 ps on the serializer outputs, and hold +3.3 ps. The global route's
+estimates of the clock nets now follow their spacing rule, which was
+checked on P11's databases but not yet in a build. No build of the
+current flow from an empty folder has been signed off, and the figures in
+the table below remain run P10's and release 1.0's.
 
 ## Targets and results
 
@@ -71,8 +78,7 @@ model and the self-checking testbench with its test plan
 macro and pin placement, power grid, taps, scan flip-flop swap and
 stitching into 16 chains, placement with the lane output cells fixed at
 their pins, the clock tree with its trunk, gate taps, lane-group subtrees
-and memory branches, post-tree repair, repair and clock-balance trim on
-the global routes, global and detailed routing, the ECO stage with hold
+and memory branches, post-tree repair, repair on the global routes, global and detailed routing, the ECO stage with hold
 repair timed as sign-off times it and forwarded-clock matching on the
 extracted layout, fill, GDS, the hand-off views (committed in views/ from
 run P10 and checked by sign-off's rebuilt check), the integration notes
@@ -84,12 +90,12 @@ check), each with a self-test.
 
 Open, with figures: in run P10 setup at SS has +0.5 ps of margin on
 `g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`. On
-main, run P11 reads setup +4.1 ps at SS on the serializer outputs, whose
-window at SS holds 7.3 to 7.7 ps of setup and hold together, short of the
-block's own aim of +5 ps with +3 ps of hold; its clock tree reads up to
-369.5 ps of insertion and 104.4 ps of spread at SS in the flow's final
-report, over the specification's 350 ps and 80 ps (runs/P11_closure.rst,
-sections 6 and 7).
+main, run T01 reads setup +3.7 ps at SS on `ser_data` of lane group 3,
+0.3 ps short of the block's own aim of +4 ps there, with +3.4 ps of hold
+(runs/T01_clock_tree.rst, section 5). Release 1.1 still needs a build of
+the current flow from an empty folder with its full sign-off, and a
+second build from a clean checkout in another folder that gives the same
+databases.
 The mutant survivor that was open at release 1.0 (`tgen_channel.sv:678`)
 is caught by the trains run since it checks trains beyond the period limit
 (Cowfish-TGEN test plan, section 7). Two pulses a clock (4-tick trains)
