@@ -202,3 +202,63 @@ shift  FF      +9862.3, +17.1            +9844.6, +38.4
 =====  ======  ========================  ========================
 
 In mode shift the two trees meet at one scan junction each way.
+
+7 Sign-off
+==========
+
+``make signoff THREADS=10 SIGNOFF_CORES=10`` on T01's final layout built
+the views and ran the sign-off command and the project's scripts side by
+side, in 29 minutes at a peak of 11.5 GB. The views took 13 minutes
+before it. Sign-off failed on two checks:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 7 items passed, 1 s
+   FAIL  clocks       11 of 13 items passed, 1313 s
+           fail slew/func/TT: 72.795 ps (at most 60), g_channel[8].u_channel.buffer_entry[0][187]$_DFFE_PP_/CLK; 8 of 19028 pins over
+           fail slew/shift/TT: 72.795 ps (at most 60), g_channel[8].u_channel.buffer_entry[0][187]$_DFFE_PP_/CLK; 8 of 19028 pins over
+   SIGNOFF FAIL tgen (not signed off): 28 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels, faults
+
+The rebuilt check compares the committed views, which are run P10's,
+with this build's, so it must fail on any other build. The slack check
+passed with setup +3.7 ps and hold +3.3 ps, the routing check passed, and
+so did the gate-level runs of the longer trains run on this flow's
+netlist (24 of 24). The project's scripts all passed. The clock report
+reads as below at SS (ps, nominal delays).
+
+.. code-block:: text
+
+   Sinks                      Count      Min     Mean      Max     Skew
+   clk_core flops, late       18830    274.4    293.9    327.2     52.8
+   clk_core flops, early      18830    254.0    271.7    307.3     53.3
+   clk_core memories, late       12    271.3    278.6    286.7     15.4
+   clk_cfg flops, late          198    307.9    310.0    312.1      4.2
+   Earliest flop  g_channel[26].u_channel.segment_remaining[3]$_DFFE_PP_/CLK
+   Latest flop    u_intake.record_q[102]$_DFF_P_/CLK
+   PASS slow clk_core insertion: 327.2 ps at u_intake.record_q[102]$_DFF_P_/CLK, limit 350 ps
+   PASS slow clk_core skew: 53.3 ps over 18830 flops, limit 80 ps
+
+This meets the block's own aim of at most 335 ps and 72 ps (run P10:
+326.4 ps and 69.0 ps). At FF the latest flop is at 225.0 ps and the skew
+45.4 ps.
+
+The eight pins over the clock slew limit are all on one leaf,
+``clknet_leaf_16_g_channel[8].u_channel.gated_clk``, whose buffer
+(``BUFx16f``) drives 16 registers beside it and 8 others about 39 um
+away, at the limit of the tree builder's cluster diameter of 40 um. At SS
+those 8 read 74.3 to 75.0 ps and the other 16 at most 52.2 ps. The leaf
+lies below channel 8's gate, where the balance adds no stage, and P11's
+final layout has the same leaf with the same buffer and registers, so
+the cause is the clustering and not the balance. The next run takes the
+diameter to 30 um.
+
+8 Not done
+==========
+
+* A second detailed route of T01's global routes in a folder of another
+  name, to compare the databases, was started beside the sign-off and was
+  stopped by the kernel for memory (``Out of memory: Killed process``)
+  after 17 minutes, so identity through the detailed route is still not
+  shown.
+* The views of this build were not committed, since it is not a build
+  from an empty folder.
