@@ -42,6 +42,14 @@ from an empty folder, its stages through the detailed route at commits
 the flow's final reports, timed as sign-off times them, and its DRC
 column counts the router's violations.
 
+Run T01 redid P11's stages from the clock tree on, on P11's placed
+database, with the tree script of commit 9c9eae6 and the later stages at
+commit 41cd8cc; its WNS, hold, DRC and area are those of its full
+sign-off, which failed on the clock slew at TT and on the views, which it
+did not commit (runs/T01_clock_tree.rst). The clock-net estimates of the
+global routes were fitted on P11's databases (runs/E03_clock_estimate.rst)
+and have no row below.
+
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
@@ -59,4 +67,5 @@ P08   2f0caef  sign-off      +3.9    0         -0.7   0         0    18,114    P
 P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P09_closure.rst
 P10   5230eab  sign-off      +0.5    0         +3.4   0         0    18,110    P10_closure.rst
 P11   97dc832  final layout  +4.1    0         +6.4   0         0    n/a       P11_closure.rst
+T01   41cd8cc  sign-off      +3.7    0         +3.3   0         0    18,041    T01_clock_tree.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
