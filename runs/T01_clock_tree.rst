@@ -262,3 +262,6 @@ diameter to 30 um.
   shown.
 * The views of this build were not committed, since it is not a build
   from an empty folder.
+
+The final layout and its clock tree are in runs/T01_final.png and
+runs/T01_clock.png (``make pictures``).
