@@ -252,6 +252,9 @@ final layout has the same leaf with the same buffer and registers, so
 the cause is the clustering and not the balance. The next run takes the
 diameter to 30 um.
 
+The final layout and its clock tree are in runs/T01_final.png and
+runs/T01_clock.png (``make pictures``).
+
 8 Not done
 ==========
 
@@ -262,6 +265,3 @@ diameter to 30 um.
   shown.
 * The views of this build were not committed, since it is not a build
   from an empty folder.
-
-The final layout and its clock tree are in runs/T01_final.png and
-runs/T01_clock.png (``make pictures``).
