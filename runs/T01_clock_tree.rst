@@ -249,8 +249,18 @@ away, at the limit of the tree builder's cluster diameter of 40 um. At SS
 those 8 read 74.3 to 75.0 ps and the other 16 at most 52.2 ps. The leaf
 lies below channel 8's gate, where the balance adds no stage, and P11's
 final layout has the same leaf with the same buffer and registers, so
-the cause is the clustering and not the balance. The next run takes the
-diameter to 30 um.
+the cause is the clustering and not the balance.
+
+A tree stage with a cluster diameter of 30 um was then run on the same
+placement at commit 4f7f463 (4 threads, the global-route estimates of
+record E03). It built 128 register groups instead of 118, and after five
+rounds three groups without stages stayed over the ceiling, the latest
+``g_channel[31]``'s gate at 315.7 ps, so the tree stage read 268.2 to
+321.3 ps at SS, a skew of 53.1 ps, against T01's 32.7 ps. That trades the
+slew of one leaf for skew everywhere, so the diameter stays at 40 um, the
+trial was stopped after the tree stage, and the slew miss is open. A fix
+aimed at the cause is to split a leaf whose sinks lie in two groups far
+apart, which was not tried.
 
 The final layout and its clock tree are in runs/T01_final.png and
 runs/T01_clock.png (``make pictures``).
