@@ -18,8 +18,8 @@ the project's skew and clock reports, Liberty comparison, scan shift
 simulation, SLVT share and four-state check passing beside it
 (runs/release_1.0.rst). Its database is run P10, a clean build made in a
 folder of its own (runs/P10_closure.rst); the release run redid no stage
-of it, since no stage's inputs changed. The RTL is frozen
-(runs/rtl_freeze.rst), and signoff/pending lists nothing.
+of it, since no stage's inputs changed, and signoff/pending listed
+nothing. The RTL is frozen (runs/rtl_freeze.rst).
 
 The main branch holds the work towards release 1.1, which is not signed
 off yet. Its flow no longer uses the tool's mirroring step, whose result
@@ -39,9 +39,12 @@ P11's placement (runs/T01_clock_tree.rst): clk_core reads 264.7 to
 317.7 ps at SS, a skew of 53.0 ps, setup is +19.6 ps among registers and
 +3.7 ps on the serializer outputs, and hold +3.3 ps. The global route's
 estimates of the clock nets now follow their spacing rule, which was
-checked on P11's databases but not yet in a build. No build of the
-current flow from an empty folder has been signed off, and the figures in
-the table below remain run P10's and release 1.0's.
+checked on P11's databases (runs/E03_clock_estimate.rst) and in one
+global route on T01's tree. T01's full sign-off failed on the clock slew
+of one leaf at TT and on the committed views, which are release 1.0's,
+and signoff/pending lists both. No build of the current flow from an
+empty folder has been signed off, and the figures in the table below
+remain run P10's and release 1.0's.
 
 ## Targets and results
 
@@ -92,7 +95,10 @@ Open, with figures: in run P10 setup at SS has +0.5 ps of margin on
 `g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`. On
 main, run T01 reads setup +3.7 ps at SS on `ser_data` of lane group 3,
 0.3 ps short of the block's own aim of +4 ps there, with +3.4 ps of hold
-(runs/T01_clock_tree.rst, section 5). Release 1.1 still needs a build of
+(runs/T01_clock_tree.rst, section 5). Sign-off's clocks check fails on
+T01 at 72.8 ps of clock slew at TT (limit 60) on 8 registers of one leaf
+that the tree builder clustered 39 um from its buffer (section 7 of that
+record). Release 1.1 still needs a build of
 the current flow from an empty folder with its full sign-off, and a
 second build from a clean checkout in another folder that gives the same
 databases.
