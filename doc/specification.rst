@@ -630,9 +630,10 @@ The built ``clk_cfg`` tree arrives about 200 ps before the core window,
 and an earlier ``clk_cfg`` would take that much from the hold of every
 path from ``clk_cfg`` to clk_core. The common delay therefore goes in
 once, as one chain of ``BUFx2`` stages ahead of the tree's root buffer, so
-that its legalization moves every ``clk_cfg`` register alike, and the 16
+that its legalization moves every ``clk_cfg`` register alike. The 16
 leaves, which the tree builder brings within about 3 ps of each other,
-take at most a stage each. The flow's final reports give the worst setup
+are then balanced like any other group. In run T01 they came out at
+304.5 to 307.0 ps. The flow's final reports give the worst setup
 and hold of the crossing paths both ways, in both modes at SS and FF.
 
 6 Timing budgets
