@@ -296,6 +296,7 @@ foreach net [$block getNets] {
 }
 puts "cts: $removed root buffers below the channel gates taken out"
 
+
 # ===========================================================================
 # Channel gates on the trunk
 # ===========================================================================
@@ -332,6 +333,69 @@ dict for {group pins} $gate_pins {
     assign_ndr -ndr clock_wide -net gate_tap_net_$group
     puts [format "cts: gate tap %d at %.2f um, %d channel gates" $group [microns $x] [llength $pins]]
 }
+
+# ===========================================================================
+# Lopsided leaves
+# ===========================================================================
+
+# The tree builder puts its leaf buffer among most of a cluster's
+# registers, and the rest can lie up to the whole diameter away. In run
+# T01 one leaf held 16 registers beside its buffer and 8 others 39 um
+# away, which read 72.8 ps of clock slew at TT, over sign-off's 60. The
+# registers of a leaf more than 30 um from its buffer are moved to a copy
+# of the buffer at their centre, fed from the same net, so that they keep
+# the leaf's depth in the tree.
+set far_limit [dbu 30.0]
+set copies 0
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set leaf [$driver getInst]
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        incr x [expr {round($pin_x)}]
+        incr y [expr {round($pin_y)}]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set master [expr {[llength $far] <= 8 ? "BUFx4_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+    set copy [odb::dbInst_create $block [$db findMaster $master] clock_leaf_copy_$copies]
+    set copy_net [odb::dbNet_create $block clock_leaf_copy_net_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %d of the registers of %s over 30 um from its buffer on a copy of it" \
+              [llength $far] [$net getName]]
+    incr copies
+}
+puts "cts: $copies leaf buffers copied for far registers"
 
 # ===========================================================================
 # Memories back on the tree
