@@ -603,6 +603,16 @@ registers of its channel from the channel's centre. Every cell below the
 lane tap is SLVT and of the fastest kind that fits, since OCV takes a
 tenth of these latencies from the output window (section 6.2).
 
+The tree builder places each leaf buffer among most of its cluster's
+registers, and the others can lie up to the cluster's diameter of 40 um
+away. The registers of a leaf that lie more than 30 um from its buffer
+are therefore moved to a copy of the buffer at their centre, fed from the
+same net, so that they keep the leaf's depth in the tree. In run T01 one
+leaf below channel 8's gate held 8 registers 39 um from its buffer, which
+read 72.8 ps of clock slew at TT, over sign-off's 60 ps. A diameter of
+30 um was tried as well, and it raised the skew at the tree stage from
+33 to 53 ps (run record T01, section 7).
+
 CTS balances each net that it builds on its own. A last step therefore
 measures the mean arrival at SS, on placement estimates, of every group of
 sinks: the registers below one channel gate, below one lane tap or below

@@ -257,10 +257,17 @@ record E03). It built 128 register groups instead of 118, and after five
 rounds three groups without stages stayed over the ceiling, the latest
 ``g_channel[31]``'s gate at 315.7 ps, so the tree stage read 268.2 to
 321.3 ps at SS, a skew of 53.1 ps, against T01's 32.7 ps. That trades the
-slew of one leaf for skew everywhere, so the diameter stays at 40 um, the
-trial was stopped after the tree stage, and the slew miss is open. A fix
-aimed at the cause is to split a leaf whose sinks lie in two groups far
-apart, which was not tried.
+slew of one leaf for skew everywhere, so the diameter stays at 40 um and
+that trial was stopped after the tree stage.
+
+The tree stage now moves the registers of a leaf that lie more than
+30 um from its buffer to a copy of the buffer at their centre, fed from
+the same net (commit 768db9e). On the same placement it copied 27 leaf
+buffers, channel 8's leaf 16 among them with its 8 far registers, and
+read clk_core 281.8 to 315.4 ps at SS, a skew of 33.7 ps, and 179.4 to
+212.9 ps at FF, 33.5 ps, against T01's 32.7 and 36.3 ps. That tree was
+not routed in detail, so the clock slew at TT is not yet shown to pass,
+and the miss stays listed in signoff/pending.
 
 The final layout and its clock tree are in runs/T01_final.png and
 runs/T01_clock.png (``make pictures``).

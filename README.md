@@ -98,7 +98,10 @@ main, run T01 reads setup +3.7 ps at SS on `ser_data` of lane group 3,
 (runs/T01_clock_tree.rst, section 5). Sign-off's clocks check fails on
 T01 at 72.8 ps of clock slew at TT (limit 60) on 8 registers of one leaf
 that the tree builder clustered 39 um from its buffer (section 7 of that
-record). Release 1.1 still needs a build of
+record). The tree stage now gives such registers a copy of their leaf
+buffer, which on the same placement kept the skew at the tree stage at
+33.7 ps, but that tree has not been routed and signed off. Release 1.1
+still needs a build of
 the current flow from an empty folder with its full sign-off, and a
 second build from a clean checkout in another folder that gives the same
 databases.
