@@ -272,13 +272,21 @@ and the miss stays listed in signoff/pending.
 The final layout and its clock tree are in runs/T01_final.png and
 runs/T01_clock.png (``make pictures``).
 
-8 Not done
+8 Same detailed route in another folder
+=======================================
+
+The detailed route was then run again alone, at 10 threads, on a copy of
+T01's ``5_1_global.odb`` in ``/var/cache/tgen-drt-twice``, a folder name
+of another length, with its output and reports there, while other stages
+ran beside it. It took 2,725 s at a peak of 30.9 GB, ended with 0
+violations, and its ``5_2_route.odb`` is byte-identical to T01's
+(``cmp``; MD5 ``d5ffe3c0505e3bb0cbd0b7ca754f4ef5``).
+
+9 Not done
 ==========
 
-* A second detailed route of T01's global routes in a folder of another
-  name, to compare the databases, was started beside the sign-off and was
-  stopped by the kernel for memory (``Out of memory: Killed process``)
-  after 17 minutes, so identity through the detailed route is still not
-  shown.
+* A second detailed route of T01's global routes, started beside the
+  sign-off to compare the databases, was stopped by the kernel for memory
+  (``Out of memory: Killed process``) after 17 minutes.
 * The views of this build were not committed, since it is not a build
   from an empty folder.
