@@ -265,9 +265,12 @@ The tree stage now moves the registers of a leaf that lie more than
 the same net (commit 768db9e). On the same placement it copied 27 leaf
 buffers, channel 8's leaf 16 among them with its 8 far registers, and
 read clk_core 281.8 to 315.4 ps at SS, a skew of 33.7 ps, and 179.4 to
-212.9 ps at FF, 33.5 ps, against T01's 32.7 and 36.3 ps. That tree was
-not routed in detail, so the clock slew at TT is not yet shown to pass,
-and the miss stays listed in signoff/pending.
+212.9 ps at FF, 33.5 ps, against T01's 32.7 and 36.3 ps. Its global
+route at 10 threads, with the estimates of record E03, had no overflow
+and read clk_core 269.2 to 313.7 ps at SS (skew 44.6 ps) and 175.9 to
+221.3 ps at FF (45.4 ps), setup -11.0 ps at SS and hold +10.0 ps at FF.
+That tree was not routed in detail, so the clock slew at TT is not yet
+shown to pass, and the miss stays listed in signoff/pending.
 
 The final layout and its clock tree are in runs/T01_final.png and
 runs/T01_clock.png (``make pictures``).
