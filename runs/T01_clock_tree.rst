@@ -252,8 +252,8 @@ final layout has the same leaf with the same buffer and registers, so
 the cause is the clustering and not the balance.
 
 A tree stage with a cluster diameter of 30 um was then run on the same
-placement at commit 4f7f463 (4 threads, the global-route estimates of
-record E03). It built 128 register groups instead of 118, and after five
+placement, with only that setting changed from commit ed473f9, a change
+that was not kept (4 threads, the global-route estimates of record E03). It built 128 register groups instead of 118, and after five
 rounds three groups without stages stayed over the ceiling, the latest
 ``g_channel[31]``'s gate at 315.7 ps, so the tree stage read 268.2 to
 321.3 ps at SS, a skew of 53.1 ps, against T01's 32.7 ps. That trades the
