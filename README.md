@@ -35,8 +35,9 @@ corner-spacing markers of the incremental route. The tree's balance now
 aims at a fixed window and takes stages out as well as adding them, and
 the incremental route gives the router the held wires with their true
 ends (runs/E02_eco_corner.rst). Run T01 redid the stages from the tree on
-P11's placement (runs/T01_clock_tree.rst): clk_core reads 264.7 to
-317.7 ps at SS, a skew of 53.0 ps, setup is +19.6 ps among registers and
+P11's placement (runs/T01_clock_tree.rst): its clock report reads
+327.2 ps of clk_core insertion and 53.3 ps of skew at SS, within the
+specification's 350 ps and 80 ps, setup is +19.6 ps among registers and
 +3.7 ps on the serializer outputs, and hold +3.3 ps. The global route's
 estimates of the clock nets now follow their spacing rule, which was
 checked on P11's databases (runs/E03_clock_estimate.rst) and in one
