@@ -271,9 +271,17 @@ proc report_clock_structure {tag port_registers} {
 }
 
 # Clock pins of the registers behind the event link, sync and credit ports,
-# found through at most three cells of buffering or logic
+# found through at most three cells of logic and any number of buffers,
+# inverters and delay cells. The hold repair after the tree puts up to six
+# delay buffers on an input path, so a limit that counted them too lost the
+# 130 input registers from that stage on and kept the 32 credit registers.
 proc is_register {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
+}
+
+# Buffers, inverters and delay cells, which the search passes uncounted
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 # The database escapes brackets in names, and the timer does not.
@@ -291,36 +299,39 @@ proc north_port_registers {} {
         if {!$input && !$output} {
             continue
         }
-        set front [list [$bterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-            set next {}
-            foreach net $front {
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {$input && [$iterm isInputSignal]} {
-                        if {[is_register $inst]} {
-                            lappend pins [register_clock_pin $inst]
-                        } elseif {![[$inst getMaster] isBlock]} {
-                            foreach output_pin [$inst getITerms] {
-                                if {[$output_pin isOutputSignal] && [$output_pin getNet] ne "NULL"} {
-                                    lappend next [$output_pin getNet]
-                                }
-                            }
-                        }
-                    } elseif {$output && [$iterm isOutputSignal]} {
-                        if {[is_register $inst]} {
-                            lappend pins [register_clock_pin $inst]
-                        } else {
-                            foreach input_pin [$inst getITerms] {
-                                if {[$input_pin isInputSignal] && [$input_pin getNet] ne "NULL"} {
-                                    lappend next [$input_pin getNet]
-                                }
-                            }
-                        }
+        # Nets still to search, each with the number of logic cells passed
+        set front [list [list [$bterm getNet] 0]]
+        set seen {}
+        while {[llength $front]} {
+            set front [lassign $front item]
+            lassign $item net depth
+            if {[dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {!($input && [$iterm isInputSignal]) && !($output && [$iterm isOutputSignal])} {
+                    continue
+                }
+                if {[is_register $inst]} {
+                    lappend pins [register_clock_pin $inst]
+                    continue
+                }
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set next_depth [expr {[is_repeater $inst] ? $depth : $depth + 1}]
+                if {$next_depth > 3} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
+                        lappend front [list [$other getNet] $next_depth]
                     }
                 }
             }
-            set front $next
         }
     }
     return [lsort -unique $pins]
