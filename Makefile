@@ -308,7 +308,7 @@ SIGNOFF_CORES  ?= 4
 CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
-               check-route-memory-selftest estimate-compare-selftest early
+               check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
@@ -338,7 +338,7 @@ ci:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] || status=1; \
-	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory and estimate comparison checks with their self-tests, size and early sign-off passed"; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size and early sign-off passed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
@@ -393,7 +393,7 @@ ci-check-floorplan ci-check-vt: ci-place
 # Self-tests and RTL checks
 $(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest,\
   $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
-$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
+$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
 ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest: ci-settings
 
 clean:
@@ -609,6 +609,44 @@ views-alone: $(FINAL)/6_final.odb $(VIEWS)/tgen.spef $(VIEWS)/tgen_func.sdc $(VI
 .PHONY: stage-times
 stage-times:
 	$(PYTHON_EXE) scripts/stage_times.py $(patsubst %/tgen,%,$(BUILD))
+
+# MD5 of every stage database and view file of a build folder, in flow
+# order, for a line-by-line comparison of two builds; MD5_BUILD names the
+# folder that holds tgen/
+MD5_BUILD ?= $(patsubst %/tgen,%,$(BUILD))
+
+.PHONY: stage-md5 stage-md5-selftest
+stage-md5:
+	$(PYTHON_EXE) scripts/stage_md5.py $(MD5_BUILD)
+
+# A copy of a build folder's list with one file changed must differ from the
+# first list in that file's line alone, and a folder with one file missing
+# must fail.
+MD5_SELFTEST := $(BUILD)/check/stage_md5
+
+stage-md5-selftest:
+	@rm -rf $(MD5_SELFTEST) && mkdir -p $(MD5_SELFTEST)
+	@$(PYTHON_EXE) -c 'import sys; sys.path.insert(0, "scripts"); import stage_md5 as m; \
+	  print("\n".join(m.STAGES + ["views/" + v for v in m.VIEWS]))' > $(MD5_SELFTEST)/files.txt
+	@while read -r name; do mkdir -p $(MD5_SELFTEST)/tgen/$$(dirname $$name); \
+	  echo "$$name" > $(MD5_SELFTEST)/tgen/$$name; done < $(MD5_SELFTEST)/files.txt
+	@printf '(* src = "../../../first/rtl/tgen.sv:5.8" *)\nmodule tgen;\n' > $(MD5_SELFTEST)/tgen/synth/1_synth.v
+	$(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/first.txt
+	@printf '(* src = "../../../second/rtl/tgen.sv:5.8" *)\nmodule tgen;\n' > $(MD5_SELFTEST)/tgen/synth/1_synth.v
+	@echo changed >> $(MD5_SELFTEST)/tgen/route/5_2_route.odb
+	$(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/second.txt
+	@diff $(MD5_SELFTEST)/first.txt $(MD5_SELFTEST)/second.txt | grep '^[<>]' | sed 's/^[<>] [0-9a-f]*  //' | sort -u \
+	  > $(MD5_SELFTEST)/changed.txt || true
+	@cat $(MD5_SELFTEST)/changed.txt
+	@printf '%s\n' route/5_2_route.odb synth/1_synth.v | cmp -s - $(MD5_SELFTEST)/changed.txt \
+	  || { echo "stage-md5-selftest: the lists differ in other lines than the changed database and netlist"; exit 1; }
+	@rm $(MD5_SELFTEST)/tgen/views/tgen.lef
+	@status=0; $(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/missing.txt 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^missing  *views/tgen.lef$$' $(MD5_SELFTEST)/missing.txt; then \
+	  echo "stage-md5-selftest: a changed database and a netlist from another folder are told apart as they must be, and a missing view fails"; \
+	else \
+	  echo "stage-md5-selftest: the missing view was not caught"; exit 1; \
+	fi
 
 # Document includes from a run, named by RUN
 pin-map: $(FINAL)/6_final.odb

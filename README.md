@@ -121,11 +121,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs fourteen checks as the steps of one make, each as soon as its
+It runs fifteen checks as the steps of one make, each as soon as its
 inputs stand. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
-of the floorplan, scan chain, SLVT, mutant equivalence, route memory and
-estimate comparison checks start beside synthesis. Sign-off's size check starts when
+of the floorplan, scan chain, SLVT, mutant equivalence, route memory,
+estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check starts when
 synthesis ends, and placement runs on through the placed database with
 the reports of both modes. The floorplan and SLVT checks and `signoff
 run --early` then run together on the placed database. Each step writes
@@ -205,7 +205,9 @@ the content of its inputs changes.
 Other targets: `make synth`, `floorplan`, `place`, `cts`,
 `global-route`, `route`, `eco`, `final`, `views`, `views-commit`,
 `pictures`, `liberty-compare`, `mutant-equiv`, `skew-report`,
-`clock-report`, `scan-shift`, their `-selftest` twins,
+`clock-report`, `scan-shift`, `stage-md5` (the MD5 of every stage
+database and view file, in flow order, of `MD5_BUILD`, by default
+build/), their `-selftest` twins, `stage-times`,
 `check-floorplan`, `check-vt`, `fourstate`, `clean` and
 `clean-backend`. `PENDING_EDGES=N` on the make command line synthesizes
 another size for trials.
