@@ -352,7 +352,11 @@ if {$::env(VIEW) eq "layout"} {
     # write_timing_model.
     set_false_path -from [get_ports test_mode]
 
-    # Pin capacitance of each output and the load index of each table
+    # Pin capacitance of each output and the load index of each table. A
+    # bus group states a direction and a capacitance of its own (0) ahead
+    # of its pins, which must not count for the pin before it: so read,
+    # axi_rdata[0], the last pin before the axi_rresp bus, was measured
+    # without its 0.68 fF and its model came 1.1 ps late at SS (run P12).
     set pin_cap {}
     set loads {}
     set pin ""
@@ -363,8 +367,12 @@ if {$::env(VIEW) eq "layout"} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set direction ""
         }
+        if {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+            set direction ""
+        }
         regexp {^\s*direction : (\w+);} $line -> direction
-        if {$direction eq "output" && [regexp {^\s*capacitance : (\S+);} $line -> cap]} {
+        if {$pin ne "" && $direction eq "output" && [regexp {^\s*capacitance : (\S+);} $line -> cap]} {
             if {![string is double -strict $cap]} {
                 error "views: unparsed capacitance $cap of $pin"
             }
