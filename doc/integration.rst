@@ -18,12 +18,13 @@ that each carry a forwarded clock. Its ports and behaviour are specified
 in Cowfish-TGEN interface. The block is placed flat with its memories
 inside it, and the chip sees it only through the views of section 12.
 
-Every figure in these notes comes from run P10, the build of release 1.0,
+Every figure in these notes comes from run P12, the build of release 1.1,
 unless it names another run: the generated pin map, memory placement and
 output-timing tables, the insertion delays, the scan chains, the power,
-the IR drop and the model comparison. Run P10 was built from a clean
-checkout in a folder of its own, and its database is the one that the
-release run signs off (Cowfish-TGEN release note, section 1).
+the IR drop, the reference registers and the model comparison. Run P12
+was built from a clean checkout in an empty folder of its own, and its
+database is the one that the release run signs off (Cowfish-TGEN release
+note, section 1).
 
 2 Pins and memories
 ===================
@@ -100,17 +101,17 @@ to the block's pins. No functional clock may be asynchronous to another.
 
 The chip balances its own registers on the block's port paths against the
 insertion delay inside the block. The latencies from each clock pin to the
-block's registers in run P10, from its clock report
+block's registers in run P12, from its clock report
 (``make clock-report``), are listed below (ps, nominal delays, with the
 pins driven by ``BUFx4_ASAP7_75t_L``).
 
 =====================  =====  ======  =======  ======  ======  =======  ======
 Sinks                  Count  SS min  SS mean  SS max  FF min  FF mean  FF max
 =====================  =====  ======  =======  ======  ======  =======  ======
-clk_core flops, late   18830  257.4   294.9    326.4   167.1   196.6    222.0
-clk_core flops, early  18830  238.8   272.6    305.8   156.6   183.5    209.9
-clk_core memories      12     272.4   280.4    284.9   180.2   185.9    195.7
-clk_cfg flops, late    198    310.1   324.3    332.0   176.9   185.2    189.1
+clk_core flops, late   18830  275.1   294.2    327.4   179.8   195.6    225.6
+clk_core flops, early  18830  255.0   271.9    307.5   168.5   182.6    208.3
+clk_core memories      12     270.6   279.1    288.5   180.5   184.8    187.4
+clk_cfg flops, late    198    307.6   309.9    312.2   177.0   179.2    181.3
 =====================  =====  ======  =======  ======  ======  =======  ======
 
 The port budgets of section 4 count from the mean arrival at the block's
@@ -279,11 +280,10 @@ each pin with no more.
 
 OCV is not in these figures. It is judged by sign-off timing of
 ``ser_data`` against the forwarded clocks, with 5% derates, 27 ps of setup
-and 8 ps of hold uncertainty. In run P10 that check passes at SS, TT and
-FF. The matching step's report on the final database, timed as sign-off
-times it, gives each group a worst output setup slack of 3.8 to 4.4 ps
-and hold slack of 3.1 to 3.8 ps at SS, and 4.3 to 4.6 ps of setup and
-17.8 to 18.2 ps of hold at FF (run P05 missed output hold by up to 68.8 ps
+and 8 ps of hold uncertainty. In run P12 that check passes at SS, TT and
+FF, with +4.2 ps of setup and +3.1 ps of hold at SS, +4.4 ps of setup and
++17.8 ps of hold at FF, and +5.0 ps and +11.8 ps at TT (sign-off's slack
+check) (run P05 missed output hold by up to 68.8 ps
 at SS). With 5%
 derates each skew grows by 5% of the unshared latency of the data path and
 5% of that of the clock path, as derived in Cowfish-TGEN specification,
@@ -301,11 +301,11 @@ The flip-flops on the ``clk_cfg`` tree are walked as one run, so a chain
 changes clock tree at most once. The memories are not in the chains.
 
 The scan flip-flops (``SDFH``) have an inverted output only, so a chain
-inverts its data once for each flip-flop. The chains of run P10, as
+inverts its data once for each flip-flop. The chains of run P12, as
 traced from the final netlist by ``make scan-shift``, are listed below.
 That target shifts a pattern through every chain of the final netlist in
 simulation at 100 MHz and compares what leaves each ``scan_out`` pin; on
-run P10 all 16 chains pass (Cowfish-TGEN test plan, section 3.5). The
+run P12 all 16 chains pass (Cowfish-TGEN test plan, section 3.5). The
 stitching follows placement, so the lengths can move between runs (run
 P05 had chain 2 at 1,190 flip-flops and chain 13 at 1,189).
 
@@ -349,20 +349,19 @@ models and is an estimate.
 ======================  ==========  ====
 Part                    Power (mW)  Run
 ======================  ==========  ====
-Total                   93.3        P10
-Memories (estimate)     66.8        P10
-Clock network           10.1        P07
-Leakage                 1.8         P07
+Total                   93.3        P12
+Memories (estimate)     66.8        P12
+Clock network           10.0        P12
+Leakage                 1.8         P12
 ======================  ==========  ====
 
-The records of later runs give no breakdown of the power, so the clock
-network and leakage figures are still those of run P07.
+The figures are sign-off's power figures of run P12's record run.
 
 Static drop inside the block is limited to 3% per rail from its M9 pins.
 It is computed with each of the eight descriptor banks at 1.5 mW and each
 of the four FIFO memories at 1.2 mW, 16.8 mW in all, and with the cells at
-the workload's power. Run P10 gave 1.28% on VDD and 1.47% (10.3 mV)
-on VSS, with ideal supplies on the 22 M9 straps of each net
+the workload's power. Run P12 gave 1.28% (8.96 mV) on VDD and 1.42%
+(9.95 mV) on VSS, with ideal supplies on the 22 M9 straps of each net
 (run P05: 1.28% and 1.32%). From run P07 on the grid joins the M1 and M2
 rails by one V1 cut every 0.54 um, where run P05 had one every 36 nm.
 The chip grid's own drop to those straps adds to it, so the chip's budget
@@ -469,7 +468,12 @@ builds of one commit in differently named empty folders then gave
 identical databases through the global route (run P11). Views rebuilt
 from a clean checkout of release 1.0 still need not equal the committed
 ones, and a release commits the views of its own build: those in
-``views/`` are run P10's, the build of release 1.0. The netlists and the SPEF are not
+``views/`` are run P12's, the build of release 1.1. Run P12's databases
+equal run P11's, built from another checkout in another folder, through
+the placement, the synthesized netlist's source paths aside, and the
+detailed route of run T01 gave the same database in two folders (run
+records P12, section 4, and T01, section 8); no second build of release
+1.1 has been compared with P12 from the tree on. The netlists and the SPEF are not
 committed.
 
 The two corners of the views are those of sign-off, given in the table
@@ -644,14 +648,14 @@ block's files in two ways.
   ``-reference_pin``, chosen at SS and FF together, and every clock is
   propagated.
 
-The reference registers of run P10's views are listed below.
+The reference registers of run P12's views are listed below.
 
 ==========  ==========================================================
 Clock       Reference register clock pin
 ==========  ==========================================================
-clk_core    ``u_intake.write_record[81]$_DFF_P_/CLK``
-clk_cfg     ``u_axi_slave.axi_rdata[4]$_SDFFE_PP0P_/CLK``
-scan_clk    ``u_timebase_lane_2/count[35]$_SDFF_PP0_/CLK``
+clk_core    ``g_channel[15].u_channel.head_time[28]$_DFFE_PP_/CLK``
+clk_cfg     ``u_axi_slave.w_data[11]$_DFFE_PP_/CLK``
+scan_clk    ``u_timebase_lane_2/count[17]$_SDFF_PP0_/CLK``
 ==========  ==========================================================
 
 Sign-off itself reads the block's files and picks the register at each
@@ -660,7 +664,7 @@ between those registers' latencies. Read alone on the P05 database at SS,
 with the SPEF, that run's ``tgen_func.sdc`` gave a worst setup slack of
 +0.5 ps and a worst hold slack of -68.8 ps, the figures of the sign-off of
 run P05. This check was made on run P05 only and was not repeated on later
-runs, so the views of run P10 have not been timed alone against its
+runs, so the views of run P12 have not been timed alone against its
 sign-off.
 
 13 Model accuracy and margins
@@ -681,8 +685,8 @@ setup arc removed from the late model and one clock-to-output arc made
 20 ps late in both, which must add exactly those failures. The clocks, ``scan_clk``, ``scan_en``,
 ``test_mode`` and the unused ``axi_wstrb`` inputs are left out.
 
-The largest differences on the P10 database, from the comparison made in
-the release run, are listed below (ps). A
+The largest differences on the P12 database, from the comparison of its
+views rebuilt at commit 6ee396b, are listed below (ps). A
 positive figure means that the model makes the path look better than
 flat timing does.
 
@@ -703,14 +707,14 @@ flat timing does.
      - +0.0
      -
    * - Output late arrival
-     - -1.0 to +0.2
-     - -0.5 to +0.1
-     - ``axi_rdata[0]`` rise; ``ev_credit[0]`` (SS) and ``axi_rdata[17]``
+     - -0.2 to +0.2
+     - -0.3 to +0.1
+     - ``ev_credit[2]`` rise; ``axi_rdata[27]`` (SS) and ``ev_credit[1]``
        (FF) fall
    * - Output early arrival
-     - -0.2 to +1.0
-     - -0.1 to +0.5
-     - ``axi_rdata[0]`` rise
+     - -0.2 to +0.2
+     - -0.1 to +0.3
+     - ``ev_credit[2]`` rise
    * - ``ser_data`` to ``fwd_clk`` skew, late
      - +0.0
      - +0.0
@@ -720,16 +724,17 @@ flat timing does.
      - +0.0
      -
 
-``make liberty-compare`` on run P10's views compared 3,280 figures at each
+``make liberty-compare`` on run P12's views compared 3,280 figures at each
 corner.
 
-Both corners pass with no path missing and no figure beyond 1 ps. The
-remaining output differences, at most 1.0 ps at SS on ``axi_rdata[0]``
-(within the tolerance), were not traced; flat
-timing takes the chip's 5 fF plus the pin capacitance exactly, while the
-model interpolates between the loads of its index, which lie a factor of
-two apart, and that interpolation can account for them. Earlier models
-differed far more, for causes now removed from the views script:
+Both corners pass with no path missing and no figure beyond 1 ps. Run
+P10's models, and P12's first ones, had ``axi_rdata[0]`` 1.0 and 1.1 ps
+late at SS: the views script read the capacitance of the ``axi_rresp``
+bus group (0) as that of the pin before it, so it measured
+``axi_rdata[0]`` without its own 0.68 fF, and ``axi_bresp[0]`` and
+``scan_out[0]`` the same way. It now reads pins alone, and the remaining
+differences are at most 0.3 ps. Earlier models differed far more, for
+causes now removed from the views script:
 
 * Run P05's single model of each corner held the late arrival only, so
   early analysis saw every output 20 to 142 ps later than it comes

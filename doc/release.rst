@@ -9,27 +9,33 @@ Cowfish-TGEN release note
 1 Release
 =========
 
-Release 1.0 of ``tgen`` is the routed block with its hand-off views. Its
+Release 1.1 of ``tgen`` is the routed block with its hand-off views. Its
 status, the figures of the run that made it and how to rebuild it are in
-the project's README. This note lists what the release delivers and its
-known limits.
+the project's README. This note lists what the release delivers, its
+known limits (section 3) and what changed since release 1.0 (section 4).
 
-The release's database is run P10: a clean checkout of commit 8d72464
-built in a folder of its own up to the detailed route, with its stages
-from the ECO on redone at commit 5230eab, all at ``THREADS=10``. Its full
-sign-off at commit 5766a9e passed every check but the record, whose
-pending row had nothing left to excuse; the row is removed and the record
-(runs/signoff.csv) is committed from that run.
+The release's database is run P12: a clean checkout of commit cb5c8cd
+built from an empty folder by ``make signoff THREADS=10 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--record``, with its views rebuilt at commit 6ee396b after
+the views script was corrected (run record P12). That sign-off passed
+every check but ``rebuilt``, open while views/ held release 1.0's views,
+and ``clocks``, which failed only on its pending rows for a clock slew
+that no longer failed. The release commit holds P12's views, its record
+(runs/signoff.csv) and an empty signoff/pending.
 
 The release run is ``make signoff THREADS=10 SIGNOFF_CORES=10
-SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit, tagged
-``v1.0``, in run P10's build folder. Make redoes a stage only when the
-content of its inputs changes, and no stage input differs between the
-commits above and the release commit, so the release run builds nothing
-again and signs off P10's database with ``signoff run signoff/tgen.toml
---release`` beside the project's scripts. That run, at commit ab162a9
-on 2026-12-27, gave SIGNOFF PASS with 30 checks passed and every project
-script passing; its record is runs/release_1.0.rst.
+SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit,
+tagged ``v1.1``, in run P12's build folder. Make redoes a stage only when
+the content of its inputs changes, and no stage input differs between
+commit 6ee396b and the release commit, so the release run builds nothing
+again and signs off P12's database with ``signoff run signoff/tgen.toml
+--release`` beside the project's scripts. Its record is
+runs/release_1.1.rst.
+
+Release 1.0 (tag ``v1.0``, commit ab162a9) signed off run P10, a clean
+checkout of commit 8d72464 built in a folder of its own up to the detailed
+route, with its stages from the ECO on redone at commit 5230eab; its
+release run is recorded in runs/release_1.0.rst.
 
 2 Views
 =======
@@ -109,10 +115,11 @@ and 14) is committed with each run record in ``runs/``.
   the size ceiling.
 * Size. The first estimate was about 50,000 instances. At
   ``PENDING_EDGES`` = 2 the block has 119,063 cells after synthesis
-  (run P10), mostly flip-flops, each with an inverter and an enable gate
-  in ASAP7. The final layout of run P10 holds 124,166 placed cells with
-  18,110 um2 of standard-cell area, and sign-off reads a utilization of
-  57.8%; the other figures are in the README's target table.
+  (runs P10 and P12), mostly flip-flops, each with an inverter and an
+  enable gate in ASAP7. The final layout of run P12 holds 123,406 placed
+  cells with 18,055 um2 of standard-cell area, and sign-off reads a
+  utilization of 57.7%; the other figures are in the README's target
+  table.
 
 3.2 Verification
 ----------------
@@ -149,7 +156,9 @@ section 7):
   The trains run has since gained rounds of such trains, checked exactly
   against Cowfish-TGEN interface, section 5.5, and caught it when
   sign-off's bench and mutant checks were run again (Cowfish-TGEN test
-  plan, sections 3.6 and 7). The full sign-off was not repeated.
+  plan, sections 3.6 and 7). Run P12's full sign-off left two
+  survivors, ``tgen_desc_bank.sv:94`` and ``:102``, both proved above,
+  and no other.
 
 3.3 Timing models
 -----------------
@@ -169,22 +178,96 @@ ports, are given in Cowfish-TGEN integration notes, section 13.
 3.4 Margins and rebuilds
 ------------------------
 
-* Setup at SS has +0.5 ps of margin in mode ``func``, on
-  ``g_channel[23].u_channel.queue_due[0]`` to ``pulse_first_period[23]``,
-  and hold has +2.5 ps at least in every mode and corner (run P10's
-  sign-off).
-* The routers' results depend on the thread count and, from the
-  shift-mode hold repair on, differed between two clean builds of one
-  commit in different folders (Cowfish-TGEN integration notes, section
-  12). A rebuild of ``v1.0`` elsewhere therefore need not give run P10's
-  database: its timing figures can move by a few ps, and sign-off's
-  rebuilt check can then find its Liberty models beyond the tolerance of
-  the committed views. The released views are those of run P10, and the
-  release run signs off that database. The cause, the tool's mirroring
-  step, is recorded in run P11's record and removed from the flow after
-  this release.
-* The incremental route of the ECO took three attempts on run P10; two
-  stopped with DRT-1231 on scan-enable pins that the ECO had not touched,
-  and the cause was not traced (runs/P10_closure.rst, section 3). After
-  this release the stage holds every routed net and routes only the
-  ECO's nets (run record E01).
+* Setup at SS has +4.2 ps of margin on ``ser_data[192]`` against its
+  forwarded clock and +11.7 ps among registers and port budgets, and hold
+  has +3.1 ps at least in every mode and corner (run P12's sign-off). The
+  ``ser_data`` window holds about 7.5 ps of setup and hold together at SS,
+  which the forwarded-clock matching shares towards +4 ps of setup and
+  +3 ps of hold (Cowfish-TGEN specification, section 6.2).
+* The routers' results depend on the thread count, so a rebuild must keep
+  ``THREADS=10``. Release 1.0's flow gave different databases from run to
+  run from the placement on, through the tool's mirroring step, which is
+  no longer used (run record P11, section 1). Run P12's databases equal
+  run P11's, built from another checkout in another folder, through the
+  placement, and run T01's detailed route gave the same database in two
+  folders. No second build of release 1.1 has yet been compared with P12
+  from the tree on; ``make stage-md5`` lists what to compare. A rebuild
+  whose Liberty models differ from the committed views beyond sign-off's
+  tolerance fails the rebuilt check.
+
+4 Changes in release 1.1
+========================
+
+Release 1.1 changes the flow from the placement on and leaves the RTL,
+the constraints' budgets and the floorplan as release 1.0 has them. Each
+change answers a miss or a weakness that a run record describes.
+
+4.1 Repeatable builds
+---------------------
+
+* ``optimize_mirroring`` is left out of the placement, the repair after
+  the tree and the shift-mode hold repair. Its order of nets follows the
+  address hash of each run, so two identical commands gave different
+  databases (run record P11, section 1).
+* Every routing stage checks the machine's available memory, swap not
+  counted, before it starts: the global route needs 8 GB, the detailed
+  route 36 GB and the incremental route 24 GB (run records P11, section
+  2, and T01, section 5).
+* ``make stage-md5`` lists the MD5 of every stage database and view file
+  of a build in flow order, so that two builds compare line by line. The
+  synthesized netlist names its sources by their path from the flow's
+  folder, so its MD5 is also given without those attributes (run record
+  P12, section 2).
+
+4.2 Clock tree
+--------------
+
+* The balance aims at a fixed window, 290 to 310 ps at SS on placement
+  estimates and 15 ps earlier for the memories, and in rounds adds stages
+  to the groups under it and takes stages out of the groups over it, with
+  a legalization each round. Release 1.0's balance only added stages, and
+  aimed at the latest group as it came out (run record T01, sections 1
+  and 2).
+* A register that shares its net with lower clock buffers first gets a
+  leaf buffer of its own, since a stage ahead of that net delayed every
+  leaf below it too (run record T01, section 1).
+* ``clk_cfg`` is delayed once, by one chain ahead of its root, where each
+  of its 16 leaves had a chain of its own (run record T01, section 1;
+  Cowfish-TGEN specification, section 5.2).
+* The registers of a leaf that lie over 30 um from its buffer move to a
+  copy of that buffer at their centre, fed from the same net. This answers
+  the clock slew of 72.8 ps at TT, against sign-off's 60 ps, on eight
+  registers of one leaf in run T01 (run record T01, section 7).
+* The global route no longer trims balance stages, and it re-estimates the
+  clock nets with layer values fitted to their spacing rule, which brought
+  every port budget's reference register within 4.7 ps of its extracted
+  latency, where it had been up to 30.7 ps late (run record E03).
+
+4.3 ECO and incremental route
+-----------------------------
+
+* The ECO swaps Vt to 10 ps of setup margin and takes hold paths under
+  6 ps, and the forwarded-clock matching shares each lane group's window
+  towards +4 ps of setup at SS and +3 ps of hold (run record P11, section
+  2; Cowfish-TGEN specification, section 6.2).
+* The incremental route holds every routed net and routes only the ECO's
+  nets and the routed nets over new cells (run record E01). The held
+  wiring is given to the router as core wiring with its true line ends,
+  whose lack had left six corner-spacing markers in run P11; markers left
+  after a route free their nets for up to three more routes, and any
+  marker still left fails the stage (run record E02).
+
+4.4 Reports
+-----------
+
+* The final reports time each mode as its constraints state, as the ECO's
+  hold sessions and sign-off do, and list the paths between the
+  ``clk_cfg`` tree and the other registers both ways (run records P11,
+  section 2, and T01, section 6).
+* The stage reports' port-register figure counts the 162 registers behind
+  the event link, sync and credit ports at every stage. From the repair
+  after the tree on, it had counted only the 32 credit registers, since
+  its search stopped behind the hold buffers on the input paths (run
+  record P12, section 3).
+* The SLVT check counts logic cells only, with fillers, decaps, taps and
+  tie cells left out and the memories apart.

@@ -50,6 +50,13 @@ did not commit (runs/T01_clock_tree.rst). The clock-net estimates of the
 global routes were fitted on P11's databases (runs/E03_clock_estimate.rst)
 and have no row below.
 
+Run P12 is the build of release 1.1: a clean checkout of commit cb5c8cd
+built from an empty folder, with its views rebuilt at commit 6ee396b; its
+WNS, hold, DRC and area are those of its full sign-off with ``--record``,
+which failed only on the spent pending rows of the clock slew and on the
+release 1.0 views, both cleared in the release commit
+(runs/P12_closure.rst).
+
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
@@ -68,4 +75,5 @@ P09   5f51e6c  sign-off      +3.9    0         +3.1   0         1    18,114    P
 P10   5230eab  sign-off      +0.5    0         +3.4   0         0    18,110    P10_closure.rst
 P11   97dc832  final layout  +4.1    0         +6.4   0         0    n/a       P11_closure.rst
 T01   41cd8cc  sign-off      +3.7    0         +3.3   0         0    18,041    T01_clock_tree.rst
+P12   cb5c8cd  sign-off      +4.2    0         +3.1   0         0    18,055    P12_closure.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

@@ -76,8 +76,8 @@ set_max_transition 40 $south_ports
 # Port delays count from the register nearest the mean clock arrival
 # of the final layout, chosen at SS and FF together.
 set_propagated_clock [all_clocks]
-set outside_core [list -clock clk_core -reference_pin [get_pins {u_intake.write_record[81]$_DFF_P_/CLK}]]
-set outside_cfg  [list -clock clk_cfg -reference_pin [get_pins {u_axi_slave.axi_rdata[4]$_SDFFE_PP0P_/CLK}]]
+set outside_core [list -clock clk_core -reference_pin [get_pins {g_channel[15].u_channel.head_time[28]$_DFFE_PP_/CLK}]]
+set outside_cfg  [list -clock clk_cfg -reference_pin [get_pins {u_axi_slave.w_data[11]$_DFFE_PP_/CLK}]]
 
 # Event link
 set event_inputs [get_ports {ev_valid ev_record[*]}]

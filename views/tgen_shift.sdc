@@ -58,7 +58,7 @@ set_load 5 [all_outputs]
 # Port delays count from the register nearest the mean clock arrival
 # of the final layout, chosen at SS and FF together.
 set_propagated_clock [all_clocks]
-set outside [list -clock scan_clk -reference_pin [get_pins {u_timebase_lane_2/count[35]$_SDFF_PP0_/CLK}]]
+set outside [list -clock scan_clk -reference_pin [get_pins {u_timebase_lane_2/count[17]$_SDFF_PP0_/CLK}]]
 
 # Every port but the clock entries gets half of the scan clock.
 set data_inputs [get_ports -filter "direction == input" {ev_* sync_in axi_* rst_* test_mode scan_en scan_in*}]

@@ -8,71 +8,55 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 (288 Gb/s). It is one flat ASAP7 block, `tgen`, with 8 descriptor banks
 (`fakeram_256x64`) and 4 event FIFO memories (`fakeregfile_128x64`).
 
-![Routed tgen by unit, run P10, the build of release 1.0](runs/P10_final.png)
+![Routed tgen by unit, run P12, the build of release 1.1](runs/P12_final.png)
 
-This is **release 1.0** of `tgen` (tag `v1.0`, commit ab162a9), **signed
-off: SIGNOFF PASS**. The release run, `make signoff THREADS=10
-SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release` on a clean checkout of the
-release commit, passed all 30 checks that had something to judge, with
-the project's skew and clock reports, Liberty comparison, scan shift
-simulation, SLVT share and four-state check passing beside it
-(runs/release_1.0.rst). Its database is run P10, a clean build made in a
-folder of its own (runs/P10_closure.rst); the release run redid no stage
-of it, since no stage's inputs changed, and signoff/pending listed
-nothing. The RTL is frozen (runs/rtl_freeze.rst).
+This commit is the release commit of **release 1.1** of `tgen`. Its
+database is run P12, a build of the whole flow from a clean checkout of
+commit cb5c8cd in an empty folder, with its views rebuilt at commit
+6ee396b (runs/P12_closure.rst). P12's full sign-off with `--record`
+passed 27 checks; `rebuilt` was open, since views/ then held release
+1.0's views, and `clocks` failed only on its two pending rows for the
+clock slew, under which nothing failed any more (46.0 ps at TT against
+60 ps). This commit holds P12's views and sign-off record and an empty
+signoff/pending. The release run, `make signoff THREADS=10
+SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release` on a clean checkout of this
+commit in P12's build folder, is recorded in runs/release_1.1.rst once
+it has run; until then release 1.0 (tag `v1.0`, commit ab162a9, run P10)
+is the signed-off release. The RTL is frozen (runs/rtl_freeze.rst) and
+unchanged since release 1.0.
 
-The main branch holds the work towards release 1.1, which is not signed
-off yet. Its flow no longer uses the tool's mirroring step, whose result
-changed from run to run, routes the ECO's nets alone with every other
-wire held, checks the free memory ahead of every routing stage, and aims
-the ECO at +5 ps of setup at SS and +3 ps of hold, and the forwarded-clock
-matching at +4 ps of setup on the serializer outputs, whose window holds
-about 7.5 ps of setup and hold together (Cowfish-TGEN specification,
-section 6.2). Run P11 is its first build from an empty folder
-(runs/P11_closure.rst). Its clock tree overshot the specification's
-insertion and skew, and sign-off's routing check failed on six
-corner-spacing markers of the incremental route. The tree's balance now
-aims at a fixed window and takes stages out as well as adding them, and
-the incremental route gives the router the held wires with their true
-ends (runs/E02_eco_corner.rst). Run T01 redid the stages from the tree on
-P11's placement (runs/T01_clock_tree.rst): its clock report reads
-327.2 ps of clk_core insertion and 53.3 ps of skew at SS, within the
-specification's 350 ps and 80 ps, setup is +19.6 ps among registers and
-+3.7 ps on the serializer outputs, and hold +3.3 ps. The global route's
-estimates of the clock nets now follow their spacing rule, which was
-checked on P11's databases (runs/E03_clock_estimate.rst) and in one
-global route on T01's tree. T01's full sign-off failed on the clock slew
-of one leaf at TT and on the committed views, which are release 1.0's,
-and signoff/pending lists both. No build of the current flow from an
-empty folder has been signed off, and the figures in the table below
-remain run P10's and release 1.0's.
+Release 1.1 changes the flow from the placement on (Cowfish-TGEN
+release note, section 4): builds repeat, the clock tree's balance aims at
+a fixed window and gives far registers a copy of their leaf buffer, the
+global route estimates the clock nets by their spacing rule, and the
+incremental route of the ECO holds every other wire with its true ends.
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-results. Unless a row says otherwise, the figures come from run P10
-(stages built at commits 8d72464 and 5230eab) and its sign-off, which
-the record run at commit 5766a9e and the release run at commit ab162a9
-gave alike, as runs/P10_closure.rst and runs/release_1.0.rst record.
+results. Unless a row says otherwise, the figures come from run P12
+(stages built at commit cb5c8cd, views at 6ee396b) and its sign-off with
+`--record` (runs/P12_closure.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 888.9 ps at SS, 5% OCV, 27 ps setup uncertainty | routed, extracted, sign-off: +0.5 ps at SS, +4.8 ps at TT, +4.3 ps at FF, `ser_data` against its forwarded clock included | P10 |
-| Hold | 8 ps uncertainty, SS and FF | sign-off: +3.1 ps (SS) and +4.7 ps (FF) in mode func, +2.5 ps (SS) and +3.4 ps (FF) in mode shift, +7.5 ps or more at TT; `ser_data` output hold met at every corner | P10 |
-| Records accepted | 1.0 a clock | 1.0 | P10, bench `test=workload` |
-| Output rate | 288 Gb/s (256 bits a clock) | 256 bits a clock checked against the model, 288 Gb/s | P10, bench `test=workload` |
-| Tick-to-pin latency | constant, at most 5 clocks | 5 clocks on every channel (asserted) | P10, bench, every run |
-| Arming | at most 12 clocks after acceptance | placed exactly at 12 clocks on every channel | P10, bench `test=trains` |
-| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2; 124,166 placed cells and 18,110 um2 of standard cells on the final layout (sign-off) | P10 |
-| Utilization | 52% at the start | 52.00% at the floorplan (run P05, not recorded for later runs), 57.8% of the core at the end (sign-off) | P10, P05 |
-| Outline (fixed at RTL freeze) | 5:1 strip | core 466.182 x 92.880 um, die 470.502 x 97.200 um | P10 |
-| Signal layers | M1 to M7, M8 and M9 power only | flow settings, placed database and sign-off's routing check | P10 |
-| clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 257.4 to 326.4 ps, memories 272.4 to 284.9 ps, skew 69.0 ps at SS (clock report) | P10 |
-| Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.6 ps at SS and 3.8 ps at FF (skew report); registers within 1.2 to 1.5 ps at SS on the global routes of run P07 (flow report, not recorded for later runs) | P10, P07 |
-| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.1 to 11.7 ps at SS and 0.8 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P10 |
-| SLVT share | at most 28% of instances | 7.4% of the final instances, fillers included (`make check-vt-final` of release 1.0); the check now counts logic cells only, with fillers, decaps, taps and tie cells left out and memories apart, and reads 7.9% of 124,499 logic cells on run P11's final layout | P10, P11 |
-| Static IR drop | at most 3% per rail | 1.47% (10.3 mV) on the worse rail, static, at TT (memories at their stated powers, an estimate) | P10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the release run at commit ab162a9 (`--release`, 30 checks passed, lock and record included); power 93.3 mW | P10, release run |
+| Core clock | 888.9 ps at SS, 5% OCV, 27 ps setup uncertainty | routed, extracted, sign-off: +4.2 ps at SS on `ser_data[192]` against its forwarded clock, +5.0 ps at TT, +4.4 ps at FF; among registers and port budgets +11.7 ps at SS | P12 |
+| Hold | 8 ps uncertainty, SS and FF | sign-off: +3.1 ps (SS, `ser_data` output hold) and +6.4 ps (FF) in mode func, +18.3 ps (SS) and +6.4 ps (FF) in mode shift, +11.8 ps or more at TT | P12 |
+| Records accepted | 1.0 a clock | 1.0 | P12, bench `test=workload` |
+| Output rate | 288 Gb/s (256 bits a clock) | 256 bits a clock checked against the model, 288 Gb/s | P12, bench `test=workload` |
+| Tick-to-pin latency | constant, at most 5 clocks | 5 clocks on every channel (asserted) | P12, bench, every run |
+| Arming | at most 12 clocks after acceptance | placed exactly at 12 clocks on every channel | P12, bench `test=trains` |
+| Size | about 50,000 instances (estimate) | 119,063 cells after synthesis at `PENDING_EDGES` = 2; 123,406 placed cells and 18,055 um2 of standard cells on the final layout (sign-off) | P12 |
+| Utilization | 52% at the start | 52.00% at the floorplan (run P05, not recorded for later runs), 57.7% of the core at the end (sign-off) | P12, P05 |
+| Outline (fixed at RTL freeze) | 5:1 strip | core 466.182 x 92.880 um, die 470.502 x 97.200 um | P12 |
+| Signal layers | M1 to M7, M8 and M9 power only | flow settings, placed database and sign-off's routing check | P12 |
+| clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 275.1 to 327.4 ps, memories 270.6 to 288.5 ps, skew 52.5 ps at SS; 225.6 ps and 45.8 ps at FF (clock report); the block's own aim of 335 ps and 72 ps is met | P12 |
+| Clock slew | at most 60 ps at TT (sign-off) | 46.0 ps at TT, 0 of 19,028 clock pins over | P12 |
+| Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.2 ps at SS and 3.8 ps at FF (skew report); registers within 1.7 to 2.2 ps at SS (final report) | P12 |
+| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.5 to 11.7 ps at SS and 1.0 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P12 |
+| SLVT share | at most 28% of instances | 8.0% of 123,072 logic cells (`make check-vt-final`: fillers, decaps, taps and tie cells left out, memories apart) | P12 |
+| Static IR drop | at most 3% per rail | 1.42% (9.95 mV) on VSS and 1.28% on VDD, static, at TT (memories at their stated powers, an estimate) | P12 |
+| Sign-off | SIGNOFF PASS | record run: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); power 93.3 mW; the release run on this commit is recorded in runs/release_1.1.rst | P12 |
 
 ## Status
 
@@ -85,27 +69,24 @@ their pins, the clock tree with its trunk, gate taps, lane-group subtrees
 and memory branches, post-tree repair, repair on the global routes, global and detailed routing, the ECO stage with hold
 repair timed as sign-off times it and forwarded-clock matching on the
 extracted layout, fill, GDS, the hand-off views (committed in views/ from
-run P10 and checked by sign-off's rebuilt check), the integration notes
-and release note with run P10's figures (doc/integration.rst,
+run P12 and checked by sign-off's rebuilt check), the integration notes
+and release note with run P12's figures (doc/integration.rst,
 doc/release.rst), the pictures, and the project's own scripts (skew
 report, clock report, scan shift simulation, SLVT share, four-state
 check, mutant equivalence proofs, Liberty comparison, route memory
 check), each with a self-test.
 
-Open, with figures: in run P10 setup at SS has +0.5 ps of margin on
-`g_channel[23].u_channel.queue_due[0]` to `pulse_first_period[23]`. On
-main, run T01 reads setup +3.7 ps at SS on `ser_data` of lane group 3,
-0.3 ps short of the block's own aim of +4 ps there, with +3.4 ps of hold
-(runs/T01_clock_tree.rst, section 5). Sign-off's clocks check fails on
-T01 at 72.8 ps of clock slew at TT (limit 60) on 8 registers of one leaf
-that the tree builder clustered 39 um from its buffer (section 7 of that
-record). The tree stage now gives such registers a copy of their leaf
-buffer, which on the same placement kept the skew at the tree stage at
-33.7 ps, but that tree has not been routed and signed off. Release 1.1
-still needs a build of
-the current flow from an empty folder with its full sign-off, and a
-second build from a clean checkout in another folder that gives the same
-databases.
+Open, with figures: none of sign-off's checks. The block's own aims,
+which are not limits, are met in run P12: setup +11.7 ps at SS among
+registers and port budgets (aim +5 ps), +4.2 ps on `ser_data` (aim
++4 ps), hold +3.1 ps at least in both modes (aim +3 ps), clk_core
+insertion 327.4 ps and skew 52.5 ps at SS (aims 335 ps and 72 ps), and
+port registers within 34.3 ps of the mean at SS (aim 35 ps). A second
+build of the release commit from another clean checkout in another empty
+folder, compared with P12 stage by stage by `make stage-md5`, has not
+been made; P12's databases equal run P11's through the placement
+(runs/P12_closure.rst, section 4), and run T01's detailed route gave the
+same database in two folders (runs/T01_clock_tree.rst, section 8).
 The mutant survivor that was open at release 1.0 (`tgen_channel.sv:678`)
 is caught by the trains run since it checks trains beyond the period limit
 (Cowfish-TGEN test plan, section 7). Two pulses a clock (4-tick trains)
@@ -179,26 +160,28 @@ available, without counting swap, and stops at once, saying what it
 needs, when it is short: the global route needs 8 GB, the detailed route
 36 GB and the incremental route 24 GB. Run a second build beside the
 detailed route only on a machine with more than 64 GB. The stages of run
-P11, from an empty folder on a machine of 15 cores and 47 GB without
+P12, from an empty folder on a machine of 15 cores and 47 GB without
 swap, took the times below (`make stage-times`).
 
 | Stage | Minutes | Peak GB |
 |---|---|---|
-| Synthesis | 4.8 | 1.0 |
-| Floorplan | 0.9 | 0.7 |
-| Placement | 13.3 | 2.0 |
-| Clock tree | 28.3 | 2.9 |
-| Global route | 27.4 | 3.7 |
-| Detailed route | 91.4 | 32.1 |
-| ECO | 8.5 | 4.7 |
-| Incremental route | 18.3 | 15.1 |
-| Forwarded-clock matching | 11.7 | 2.2 |
-| Final layout, GDS and final reports | 8.2 | 3.2 |
+| Synthesis | 3.0 | 1.0 |
+| Floorplan | 0.5 | 0.7 |
+| Placement | 6.5 | 2.0 |
+| Clock tree | 31.0 | 3.3 |
+| Global route | 9.8 | 3.6 |
+| Detailed route | 45.8 | 30.9 |
+| ECO | 4.9 | 4.7 |
+| Incremental route | 20.4 | 20.0 |
+| Forwarded-clock matching | 6.9 | 2.2 |
+| Final layout, GDS and final reports | 5.9 | 3.2 |
+| Views | 12.9 | 3.8 |
+| Sign-off and the project's scripts, side by side | 28.0 | 11.7 |
 
-The stages up to the final layout took 3.5 hours one after another. The
-views and sign-off with the project's scripts, which took 27 and 56
-minutes on run P10, were not run on P11 (runs/P11_closure.rst). The release note (doc/release.rst)
-says how a rebuild compares with the committed views.
+The stages up to the final layout took 2.3 hours one after another, and
+the whole build with its sign-off 3.3 hours (runs/P12_closure.rst). The
+release note (doc/release.rst) says how a rebuild compares with the
+committed views.
 Each stage writes its database under build/tgen/ and is redone only when
 the content of its inputs changes.
 
