@@ -443,6 +443,25 @@ runs/P12_md5.txt, the list that a second build of the release commit is
 to be compared with. Its detailed route is ``c3716855e92f``, its final
 database ``eb093bc061a1`` and its GDS ``81497564cf93``.
 
+12.1 The incremental route at 6 and 10 threads
+----------------------------------------------
+
+After the record run, ``make pin-map RUN=P12`` was run in P12's checkout
+without ``THREADS=10``. Its prerequisite, the final database, reaches the
+incremental route through the stamps, and that stage's stamp holds its
+thread count, so make ran the incremental route again at 6 threads, from
+about 23:48 to 00:14 UTC. Its database was byte-identical to the one at
+10 threads: its SHA-256 (``2b599a055bed...``) equals the one that the
+matching stage's stamp had taken at 22:31, so no later stage was redone.
+The first start of the release run, at 00:18, then found the stamp at 6
+threads, began the stage again at 10 and was stopped within a minute,
+its stamp rewritten and the database untouched. The stage was then run
+once more at 10 threads in P12's checkout at commit 6ee396b (00:20 to
+00:41, 1,245 s, 20.0 GB) and gave the same database a third time, with
+the same lines as in section 7. The incremental route of P12 thus gives
+one database at 6 and at 10 threads. The MD5 list above was taken after
+the 6-thread run and holds that same database.
+
 13 Open and not done
 ====================
 

@@ -153,7 +153,9 @@ and fails if either fails; `SIGNOFF_FLAGS=--record` or `--release` is
 passed to the sign-off command. Keep `THREADS=10`: the routers' results
 depend on the thread count, the committed views are those of a build at
 10 threads, and the incremental route's stamp holds its thread count, so
-another value redoes that stage.
+another value redoes that stage. That holds for every target that reaches
+a stage database, `pin-map`, `check-vt-final` and the reports among them:
+give each `THREADS=10` (runs/P12_closure.rst, section 12.1).
 
 Every routing stage first checks the memory that the machine has
 available, without counting swap, and stops at once, saying what it
