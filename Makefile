@@ -624,6 +624,14 @@ stage-md5:
 # must fail.
 MD5_SELFTEST := $(BUILD)/check/stage_md5
 
+# A GDS stream of one empty structure whose time stamps hold the given year
+export MD5_SELFTEST_GDS := import struct, sys; year = int(sys.argv[1]); \
+  record = lambda kind, data: struct.pack(">HH", 4 + len(data), kind) + data; \
+  stamps = struct.pack(">12h", year, 12, 28, 4, 10, 0, year, 12, 28, 4, 10, 0); \
+  open(sys.argv[2], "wb").write(record(0x0002, struct.pack(">h", 600)) + record(0x0102, stamps) \
+  + record(0x0206, b"tgen") + record(0x0502, stamps) + record(0x0606, b"tgen") + record(0x0700, b"") \
+  + record(0x0400, b""))
+
 stage-md5-selftest:
 	@rm -rf $(MD5_SELFTEST) && mkdir -p $(MD5_SELFTEST)
 	@$(PYTHON_EXE) -c 'import sys; sys.path.insert(0, "scripts"); import stage_md5 as m; \
@@ -631,15 +639,30 @@ stage-md5-selftest:
 	@while read -r name; do mkdir -p $(MD5_SELFTEST)/tgen/$$(dirname $$name); \
 	  echo "$$name" > $(MD5_SELFTEST)/tgen/$$name; done < $(MD5_SELFTEST)/files.txt
 	@printf '(* src = "../../../first/rtl/tgen.sv:5.8" *)\nmodule tgen;\n' > $(MD5_SELFTEST)/tgen/synth/1_synth.v
+	@for spef in final/6_final.spef views/tgen.spef; do \
+	  printf '*SPEF "ieee 1481-1999"\n*DATE "20:30:00 Sunday December 27, 2026"\n*DESIGN "tgen"\n' > $(MD5_SELFTEST)/tgen/$$spef; done
+	@for gds in final/6_final.gds views/tgen.gds; do $(PYTHON_EXE) -c "$$MD5_SELFTEST_GDS" 2026 $(MD5_SELFTEST)/tgen/$$gds; done
 	$(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/first.txt
 	@printf '(* src = "../../../second/rtl/tgen.sv:5.8" *)\nmodule tgen;\n' > $(MD5_SELFTEST)/tgen/synth/1_synth.v
+	@for spef in final/6_final.spef views/tgen.spef; do \
+	  printf '*SPEF "ieee 1481-1999"\n*DATE "04:10:00 Monday December 28, 2026"\n*DESIGN "tgen"\n' > $(MD5_SELFTEST)/tgen/$$spef; done
+	@for gds in final/6_final.gds views/tgen.gds; do $(PYTHON_EXE) -c "$$MD5_SELFTEST_GDS" 2027 $(MD5_SELFTEST)/tgen/$$gds; done
 	@echo changed >> $(MD5_SELFTEST)/tgen/route/5_2_route.odb
 	$(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/second.txt
-	@diff $(MD5_SELFTEST)/first.txt $(MD5_SELFTEST)/second.txt | grep '^[<>]' | sed 's/^[<>] [0-9a-f]*  //' | sort -u \
+	@diff $(MD5_SELFTEST)/first.txt $(MD5_SELFTEST)/second.txt | grep '^[<>]' | sed 's/^[<>] [0-9a-f]*  //' | LC_ALL=C sort -u \
 	  > $(MD5_SELFTEST)/changed.txt || true
 	@cat $(MD5_SELFTEST)/changed.txt
-	@printf '%s\n' route/5_2_route.odb synth/1_synth.v | cmp -s - $(MD5_SELFTEST)/changed.txt \
-	  || { echo "stage-md5-selftest: the lists differ in other lines than the changed database and netlist"; exit 1; }
+	@printf '%s\n' route/5_2_route.odb synth/1_synth.v final/6_final.spef views/tgen.spef final/6_final.gds views/tgen.gds \
+	  | LC_ALL=C sort | cmp -s - $(MD5_SELFTEST)/changed.txt \
+	  || { echo "stage-md5-selftest: the lists differ in other lines than the changed database, the netlist's source path and the SPEF and GDS dates"; exit 1; }
+	@head -c 40 $(MD5_SELFTEST)/tgen/views/tgen.gds > $(MD5_SELFTEST)/cut.gds && mv $(MD5_SELFTEST)/cut.gds $(MD5_SELFTEST)/tgen/views/tgen.gds
+	@status=0; $(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/cut.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^stage_md5: .*tgen.gds: ' $(MD5_SELFTEST)/cut.txt; then \
+	  echo "stage-md5-selftest: a cut GDS stops the list"; \
+	else \
+	  echo "stage-md5-selftest: the cut GDS was not caught"; exit 1; \
+	fi
+	@$(PYTHON_EXE) -c "$$MD5_SELFTEST_GDS" 2027 $(MD5_SELFTEST)/tgen/views/tgen.gds
 	@rm $(MD5_SELFTEST)/tgen/views/tgen.lef
 	@status=0; $(PYTHON_EXE) scripts/stage_md5.py $(MD5_SELFTEST) > $(MD5_SELFTEST)/missing.txt 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^missing  *views/tgen.lef$$' $(MD5_SELFTEST)/missing.txt; then \
