@@ -466,8 +466,11 @@ the 6-thread run and holds that same database.
 ====================
 
 * No second build of the release commit from another clean checkout in
-  another empty folder has been made, so identity from the tree on is
-  shown only by run T01's detailed route (run record T01, section 8).
+  another empty folder had been made when this record was written, so
+  identity from the tree on was shown only by run T01's detailed route
+  (run record T01, section 8). Run P13 has since been that build, and
+  equals P12's list of section 12 but for the SPEF's and GDS's time
+  stamps and the netlist's source paths (run record P13, section 2).
 * The incremental route took three times as long as in T01 (section 7);
   its rule-check sessions take 12 of its 20 minutes.
 * The estimate comparison's largest func setup difference was not traced
