@@ -23,14 +23,16 @@ and ``clocks``, which failed only on its pending rows for a clock slew
 that no longer failed. The release commit holds P12's views, its record
 (runs/signoff.csv) and an empty signoff/pending.
 
-The release run is ``make signoff THREADS=10 SIGNOFF_CORES=10
-SIGNOFF_FLAGS=--release`` on a clean checkout of the release commit,
-tagged ``v1.1``, in run P12's build folder. Make redoes a stage only when
-the content of its inputs changes, and no stage input differs between
-commit 6ee396b and the release commit, so the release run builds nothing
-again and signs off P12's database with ``signoff run signoff/tgen.toml
---release`` beside the project's scripts. Its record is
-runs/release_1.1.rst.
+The release commit is af565b1, tagged ``v1.1``. Its release run, ``make
+signoff THREADS=10 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release`` on a clean
+checkout of it, redid no stage and ended SIGNOFF PASS, with every project
+script passing (runs/release_1.1.rst). P12's build folder was lost with
+its machine before that run ended, so the run signed off run P13, a
+second build of the release commit from an empty folder whose stage
+databases and views are byte-identical to P12's, the time stamps of the
+SPEF and GDS aside (run record P13, section 2). Make redoes a stage only
+when the content of its inputs changes, and no stage input differs
+between the release commit and P13's build, which is that commit.
 
 Release 1.0 (tag ``v1.0``, commit ab162a9) signed off run P10, a clean
 checkout of commit 8d72464 built in a folder of its own up to the detailed
@@ -190,10 +192,13 @@ ports, are given in Cowfish-TGEN integration notes, section 13.
   no longer used (run record P11, section 1). Run P12's databases equal
   run P11's, built from another checkout in another folder, through the
   placement, and run T01's detailed route gave the same database in two
-  folders. No second build of release 1.1 has yet been compared with P12
-  from the tree on; ``make stage-md5`` lists what to compare. A rebuild
-  whose Liberty models differ from the committed views beyond sign-off's
-  tolerance fails the rebuilt check.
+  folders. Run P13, a second build of the release commit in another
+  checkout and another empty folder, equals P12 in every stage database
+  and view file, the SPEF's and GDS's time stamps and the netlist's
+  source paths aside (run record P13, section 2); ``make stage-md5``
+  lists what to compare, the SPEF and GDS also without their stamps. A
+  rebuild whose Liberty models differ from the committed views beyond
+  sign-off's tolerance fails the rebuilt check.
 
 4 Changes in release 1.1
 ========================

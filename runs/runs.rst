@@ -57,6 +57,13 @@ which failed only on the spent pending rows of the clock slew and on the
 release 1.0 views, both cleared in the release commit
 (runs/P12_closure.rst).
 
+Run P13 is a second build of the release commit af565b1 from a clean
+checkout in an empty folder, made after P12's folder was lost with its
+machine; its stage databases and views equal P12's byte for byte, the
+SPEF's and GDS's time stamps aside, and its WNS, hold, DRC and area are
+those of the release run of release 1.1, which signed off its database
+(runs/P13_rebuild.rst, runs/release_1.1.rst).
+
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
@@ -76,4 +83,5 @@ P10   5230eab  sign-off      +0.5    0         +3.4   0         0    18,110    P
 P11   97dc832  final layout  +4.1    0         +6.4   0         0    n/a       P11_closure.rst
 T01   41cd8cc  sign-off      +3.7    0         +3.3   0         0    18,041    T01_clock_tree.rst
 P12   cb5c8cd  sign-off      +4.2    0         +3.1   0         0    18,055    P12_closure.rst
+P13   af565b1  sign-off      +4.2    0         +3.1   0         0    18,055    P13_rebuild.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

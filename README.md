@@ -10,19 +10,23 @@ drives one 8-bit serializer word, so the block delivers 256 bits a clock
 
 ![Routed tgen by unit, run P12, the build of release 1.1](runs/P12_final.png)
 
-This commit is the release commit of **release 1.1** of `tgen`. Its
-database is run P12, a build of the whole flow from a clean checkout of
-commit cb5c8cd in an empty folder, with its views rebuilt at commit
-6ee396b (runs/P12_closure.rst). P12's full sign-off with `--record`
-passed 27 checks; `rebuilt` was open, since views/ then held release
-1.0's views, and `clocks` failed only on its two pending rows for the
-clock slew, under which nothing failed any more (46.0 ps at TT against
-60 ps). This commit holds P12's views and sign-off record and an empty
-signoff/pending. The release run, `make signoff THREADS=10
-SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release` on a clean checkout of this
-commit in P12's build folder, is recorded in runs/release_1.1.rst once
-it has run; until then release 1.0 (tag `v1.0`, commit ab162a9, run P10)
-is the signed-off release. The RTL is frozen (runs/rtl_freeze.rst) and
+**Release 1.1** of `tgen` is signed off, tagged `v1.1` at its release
+commit af565b1. Its release run, `make signoff THREADS=10
+SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release` on a clean checkout of af565b1,
+redid no stage and ended SIGNOFF PASS with every project script passing
+(runs/release_1.1.rst). The database it signed off is run P13, a second
+build of af565b1 from an empty folder (runs/P13_rebuild.rst). Every
+stage database from the floorplan on and every view file of P13 is
+byte-identical to those of run P12, the build of release 1.1
+(runs/P12_closure.rst), except the SPEF and GDS, which hold their time of
+writing, and the synthesized netlist's source paths; P12's own folder was lost with its
+machine before its release run ended. The figures below are P12's and
+hold for P13. Open, with no sign-off check failing: the global route's
+estimate misses long signal nets on weak drivers by up to 46.6 ps, which
+the ECO repairs (runs/P13_rebuild.rst, section 4); P13's SPEF and GDS
+could not be compared with P12's by content, since P12's files are gone
+and only their whole-file checksums, time stamps included, were kept. Release 1.0 (tag `v1.0`, commit ab162a9, run
+P10) is the release before. The RTL is frozen (runs/rtl_freeze.rst) and
 unchanged since release 1.0.
 
 Release 1.1 changes the flow from the placement on (Cowfish-TGEN
@@ -36,7 +40,9 @@ incremental route of the ECO holds every other wire with its true ends.
 The table below compares the specification's targets with the measured
 results. Unless a row says otherwise, the figures come from run P12
 (stages built at commit cb5c8cd, views at 6ee396b) and its sign-off with
-`--record` (runs/P12_closure.rst).
+`--record` (runs/P12_closure.rst). The release run's sign-off of run
+P13, whose databases equal P12's, gave the same figures
+(runs/release_1.1.rst, section 3).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +62,7 @@ results. Unless a row says otherwise, the figures come from run P12
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.5 to 11.7 ps at SS and 1.0 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); with OCV and uncertainty met in sign-off's slack at SS, TT and FF | P12 |
 | SLVT share | at most 28% of instances | 8.0% of 123,072 logic cells (`make check-vt-final`: fillers, decaps, taps and tie cells left out, memories apart) | P12 |
 | Static IR drop | at most 3% per rail | 1.42% (9.95 mV) on VSS and 1.28% on VDD, static, at TT (memories at their stated powers, an estimate) | P12 |
-| Sign-off | SIGNOFF PASS | record run: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); power 93.3 mW; the release run on this commit is recorded in runs/release_1.1.rst | P12 |
+| Sign-off | SIGNOFF PASS | release run of af565b1: SIGNOFF PASS, 30 passed and 4 not applicable, every project script passed (runs/release_1.1.rst, runs/release_1.1_signoff_summary.txt); record run of P12: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); power 93.3 mW | P13 (release run), P12 |
 
 ## Status
 
@@ -81,12 +87,12 @@ which are not limits, are met in run P12: setup +11.7 ps at SS among
 registers and port budgets (aim +5 ps), +4.2 ps on `ser_data` (aim
 +4 ps), hold +3.1 ps at least in both modes (aim +3 ps), clk_core
 insertion 327.4 ps and skew 52.5 ps at SS (aims 335 ps and 72 ps), and
-port registers within 34.3 ps of the mean at SS (aim 35 ps). A second
-build of the release commit from another clean checkout in another empty
-folder, compared with P12 stage by stage by `make stage-md5`, has not
-been made; P12's databases equal run P11's through the placement
-(runs/P12_closure.rst, section 4), and run T01's detailed route gave the
-same database in two folders (runs/T01_clock_tree.rst, section 8).
+port registers within 34.3 ps of the mean at SS (aim 35 ps). Run P13,
+a second build of the release commit from another clean checkout in
+another empty folder, equals P12 in `make stage-md5`'s list but for the
+time stamps of the SPEF and GDS and the netlist's source paths
+(runs/P13_rebuild.rst, section 2); from P13 on the list also gives the
+SPEF and GDS without their time stamps.
 The mutant survivor that was open at release 1.0 (`tgen_channel.sv:678`)
 is caught by the trains run since it checks trains beyond the period limit
 (Cowfish-TGEN test plan, section 7). Two pulses a clock (4-tick trains)
