@@ -308,7 +308,7 @@ SIGNOFF_CORES  ?= 4
 CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
-               check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early
+               check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
@@ -338,7 +338,7 @@ ci:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] || status=1; \
-	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size and early sign-off passed"; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size, early sign-off and the function checks of ECO eco1 passed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
@@ -382,6 +382,7 @@ ci-place: ci-synth
 $(eval $(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $$(CI_FUNCTION) -j $$(SIGNOFF_CORES) --out $(CI)/function))
 $(eval $(call ci_step,size,signoff run $(SIGNOFF_CONFIG) --only size -j $$(SIGNOFF_CORES) --out $(CI)/size))
 $(eval $(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $$(SIGNOFF_CORES) --out $(CI)/early))
+$(eval $(call ci_step,eco1-function,$(CI_MAKE) eco1-source && signoff run signoff/tgen_eco1.toml --only lock,design,bench -j $$(SIGNOFF_CORES) --out $(CI)/eco1_function))
 ci-size: ci-synth
 ci-early: ci-place
 
@@ -779,6 +780,77 @@ signoff-scripts: skew-report skew-report-selftest clock-report clock-report-self
 check-vt-final: $(FINAL)/6_final.odb
 	PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl PLACED_DB=$(FINAL)/6_final.odb \
 	  $(OPENROAD) scripts/vt_share.tcl
+
+# ===========================================================================
+# Functional ECO eco1
+# ===========================================================================
+
+.PHONY: eco1-source
+
+ECO1     := build/tgen_eco1
+ECO1_SRC := $(ECO1)/src
+
+# The patched copy of rtl/, tb/ and design.json, remade when a patch or a
+# base file changes
+$(ECO1_SRC)/inputs.sha: $(wildcard eco/eco1/*.patch) $(RTL) $(wildcard tb/*.sv) design.json scripts/eco_source.py FORCE
+	$(call stamp)
+
+$(ECO1_SRC)/design.json: $(ECO1_SRC)/inputs.sha
+	mv $< $(ECO1)/src.sha
+	$(PYTHON_EXE) scripts/eco_source.py eco/eco1 $(ECO1_SRC)
+	mv $(ECO1)/src.sha $<
+
+eco1-source: $(ECO1_SRC)/design.json
+
+# The patched copy synthesized by the base configuration, which reads the
+# sources from the copy's design.json
+ECO1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO1_SYNTH := $(ECO1)/synth
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)/1_synth.v
+
+$(ECO1_SYNTH)/inputs.sha: $(ECO1_SRC)/design.json $(CONFIG) flow/synth_canonicalize.tcl constraints/tgen_func.sdc FORCE
+	$(call stamp,PENDING_EDGES=$(PENDING_EDGES) $(ECO1_RTL))
+
+$(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/inputs.sha
+	rm -rf $(ECO1_SYNTH)/orfs
+	$(TIMER) -o $(ECO1_SYNTH)/synth.time $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(ECO1_SYNTH)/orfs) NUM_CORES=$(THREADS) \
+	  PENDING_EDGES=$(PENDING_EDGES) VERILOG_FILES="$(abspath $(ECO1_RTL))" synth > $(ECO1_SYNTH)/synth.log 2>&1 \
+	  || { tail -n 40 $(ECO1_SYNTH)/synth.log; exit 1; }
+	cp $(ECO1_SYNTH)/orfs/reports/asap7/tgen/base/synth_stat.txt $(ECO1_SYNTH)/synth_stat.txt
+	cp $(ECO1_SYNTH)/orfs/results/asap7/tgen/base/1_2_yosys.v $@
+	@grep -m1 -i 'cells' $(ECO1_SYNTH)/synth_stat.txt | sed 's/^ */eco1 synth: /'
+	@echo "eco1 synth: $$(cat $(ECO1_SYNTH)/synth.time)"
+
+# Registers whose next state the patch changes, by proof against the base RTL
+$(ECO1)/registers/inputs.sha: $(ECO1_SRC)/design.json $(RTL) design.json eco/eco_registers.py FORCE
+	$(call stamp,$(ECO1_RTL))
+
+$(ECO1)/registers/registers.txt: $(ECO1)/registers/inputs.sha
+	$(PYTHON_EXE) eco/eco_registers.py design.json $(ECO1_SRC)/design.json $(ECO1)/registers
+
+# Their fan-in cones in the patched netlist, as Tcl lists for the edit
+ECO1_LEFS = $(shell sed -n 's/^set platform(\(SC_LEF\|ADDITIONAL_LEFS\)) {\(.*\)}$$/\2/p' $(BUILD)/synth/platform.tcl)
+
+$(ECO1)/cones/inputs.sha: $(ECO1_SYNTH)/1_synth.v $(ECO1)/registers/registers.txt $(BUILD)/synth/platform.tcl eco/eco_cones.py FORCE
+	$(call stamp)
+
+$(ECO1)/cones/cones.tcl: $(ECO1)/cones/inputs.sha
+	$(PYTHON_EXE) eco/eco_cones.py --tcl $(ECO1_SYNTH)/1_synth.v $(ECO1)/registers/registers.txt $(ECO1_LEFS) > $@.next
+	mv $@.next $@
+
+# The cones copied into release 1.1's final database, dead gates removed and
+# the new cells placed with every other cell locked
+.PHONY: eco1-edit
+eco1-edit: $(ECO1)/edit/1_edit.odb
+
+$(ECO1)/edit/1_edit.odb.sha: $(FINAL)/6_final.odb $(ECO1)/cones/cones.tcl eco/eco_edit.tcl flow/settings.tcl $(BUILD)/synth/platform.tcl FORCE
+	$(call stamp,ECO_NAME=eco1)
+
+$(ECO1)/edit/1_edit.odb: $(ECO1)/edit/1_edit.odb.sha
+	$(call step,eco_edit,eco/eco_edit.tcl,$(FINAL)/6_final.odb,$@,ECO_NAME=eco1 ECO_CONES=$(ECO1)/cones/cones.tcl)
 
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)

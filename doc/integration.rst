@@ -215,6 +215,14 @@ field. A record sent without a credit is dropped and counted in
 ``LINK_ERR``, and its credit is not returned. Bits 127:92 of every record
 must be zero.
 
+Software that reads ``LINK_ERR`` and then writes it to clear it loses no
+drop from release 1.2 on. A record dropped in the clock of the write is
+counted after the clear, so the counter reads 1 after such a write.
+Release 1.1 did not count that record. Driver code that must run on both
+can tell them apart by the revision in bits 7:0 of ``ID`` (0x00 for
+release 1.1, 0x01 for release 1.2), and needs no other change, because
+the register map and every other behaviour are the same.
+
 7 Sync and reload
 =================
 

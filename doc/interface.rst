@@ -489,8 +489,8 @@ addresses below. Bits not listed read as zero and are ignored on write.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x54470100
-     - block identifier and version
+     - 0x54470101
+     - block identifier, with the revision in bits 7:0
    * - 0x0004
      - ``RELOAD_LO``
      - RW
@@ -528,6 +528,23 @@ Word 0 holds descriptor bits 31:0 and word 1 bits 63:32.
 Every other address answers SLVERR. A read of it returns zero, and a write
 to it changes nothing.
 
+Bits 31:8 of ``ID`` identify the block and are the same in every release.
+Bits 7:0 hold the revision, which software can read to tell the releases
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Difference
+   * - 1.1
+     - 0x54470100
+     - a record dropped in the clock of a ``LINK_ERR`` write is not counted
+   * - 1.2
+     - 0x54470101
+     - that record is counted (section 7.3)
+
 7.2 Descriptor window
 ---------------------
 
@@ -555,7 +572,10 @@ clock in which the read is performed. ``ACTIVE`` is read as it stood two
 ``clk_core`` clocks earlier, because the channel states pass two register
 stages on their way to the port. A late flag that is set
 in the same clock as a write clears it stays set. A record dropped in the
-same clock as a write to ``LINK_ERR`` is not counted.
+same clock as a write to ``LINK_ERR`` is counted after the clear, so the
+counter reads 1 after that write, and 0 when no record was dropped in that
+clock. A write to a saturated counter thus also leaves 1 when a record is
+dropped in its clock.
 
 8 Resets
 ========
