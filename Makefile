@@ -310,6 +310,7 @@ CI_CHECKS   := function place size check-floorplan check-floorplan-selftest chec
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
                check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_ECO1_FUNCTION := lock,design,bench
 
 .PHONY: ci-settings ci-synth $(addprefix ci-,$(CI_CHECKS))
 
@@ -382,7 +383,7 @@ ci-place: ci-synth
 $(eval $(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $$(CI_FUNCTION) -j $$(SIGNOFF_CORES) --out $(CI)/function))
 $(eval $(call ci_step,size,signoff run $(SIGNOFF_CONFIG) --only size -j $$(SIGNOFF_CORES) --out $(CI)/size))
 $(eval $(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) -j $$(SIGNOFF_CORES) --out $(CI)/early))
-$(eval $(call ci_step,eco1-function,$(CI_MAKE) eco1-source && signoff run signoff/tgen_eco1.toml --only lock,design,bench -j $$(SIGNOFF_CORES) --out $(CI)/eco1_function))
+$(eval $(call ci_step,eco1-function,$(CI_MAKE) eco1-source && signoff run signoff/tgen_eco1.toml --only $$(CI_ECO1_FUNCTION) -j $$(SIGNOFF_CORES) --out $(CI)/eco1_function))
 ci-size: ci-synth
 ci-early: ci-place
 
@@ -851,6 +852,13 @@ $(ECO1)/edit/1_edit.odb.sha: $(FINAL)/6_final.odb $(ECO1)/cones/cones.tcl eco/ec
 
 $(ECO1)/edit/1_edit.odb: $(ECO1)/edit/1_edit.odb.sha
 	$(call step,eco_edit,eco/eco_edit.tcl,$(FINAL)/6_final.odb,$@,ECO_NAME=eco1 ECO_CONES=$(ECO1)/cones/cones.tcl)
+
+# The touched nets routed by the flow's incremental route and its marker
+# check, which route every signal net left without wires
+.PHONY: eco1-route
+eco1-route: $(ECO1)/route/2_route.odb
+
+$(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ECO1)/edit/1_edit.odb,$(ECO1)/route/2_route.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ECO1)/route/route.lock ROUTE_THREADS=$(THREADS)))
 
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)

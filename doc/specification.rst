@@ -824,3 +824,66 @@ j x 0.27 x 27.9 x s\ :sup:`2` / 8 at a current density j. At the FIFO
 memories' density, 6.1 uA/um2, the rails stay within 7 mV for straps up to
 35 um apart, so the rail part is met by any usual strap pitch. The drop
 measured on the routed block is reported by sign-off.
+
+8 Functional ECO eco1
+=====================
+
+8.1 Change
+----------
+
+Release 1.2 is release 1.1's routed block with one functional change,
+delivered as an ECO on release 1.1's final database. A record dropped in
+the clock of a ``LINK_ERR`` write is counted after the clear, and ``ID``
+reads 0x54470101 (Cowfish-TGEN interface, sections 7.1 and 7.3). The
+RTL of release 1.1 stays as it is. The change is a patch of the RTL, the
+reference model and the testbench, which the build applies to a copy.
+
+8.2 Changed registers
+---------------------
+
+Only registers whose next-state function differs between the two RTL
+versions are rebuilt. Yosys turns every flip-flop of both versions into
+a cut point and proves each signal of the same name equal, with the
+other such signals as cut points. The signals left unproven are traced
+forward, bit by bit, to the data inputs that they reach.
+
+=================================  ===============================================
+Register                           Reason
+=================================  ===============================================
+``u_intake.link_err_count[0]``     a clear now loads the drop of its own clock
+``u_axi_slave.axi_rdata[0]``       bit 0 of the ``ID`` value read through it
+=================================  ===============================================
+
+Bits 15:1 of the count keep their function, because a clear still loads
+0 into them, and no other bit of ``ID`` changes. The two registers are
+also known under the names of the ports and block inputs that they feed,
+and the cone script takes those as the same registers.
+
+8.3 Cones and bounds
+--------------------
+
+The fan-in cone of each changed register is copied from the patched
+netlist, synthesized by the base script, into the final database, back to
+registers, memories and ports, whose names match. The register's data
+input is moved to the copy, and the gates of its old cone that are left
+without a load are removed. No cell of the database moves, and the new
+cells are placed near their loads with every other cell locked. Fill
+under a new cell is removed, and the rest of the fill stays in place.
+
+The frozen check's figures are bounded from the cones. A cone of g gates
+entered by e nets adds g cells and reroutes at most g + e nets, since
+each new gate drives one new net and each entering net gains a load.
+Repair of the touched nets may add one buffer or resize one cell for
+each new net, which doubles the first bound.
+
+The cones of the two registers hold g = 64 gates entered by e = 50 nets,
+and their placement cut 195 fill cells (run record E04). The sign-off
+configuration of the ECO holds the figures to the bounds below.
+
+================================  =====================================  =====
+Figure                            Bound                                  Value
+================================  =====================================  =====
+``cells_moved``                   0                                      0
+``cells_added``                   2 g plus new fill for the cut fill     323
+``nets_rerouted``                 2 g + e                                178
+================================  =====================================  =====

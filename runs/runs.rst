@@ -64,6 +64,20 @@ SPEF's and GDS's time stamps aside, and its WNS, hold, DRC and area are
 those of the release run of release 1.1, which signed off its database
 (runs/P13_rebuild.rst, runs/release_1.1.rst).
 
+Run E04 is the first trial of ECO eco1's edit stage, on a copy of run
+P13's folder: the changed registers, their cones and the placement of the
+new cells in release 1.1's final database (runs/E04_eco1_edit.rst). It
+has no row below, since nothing of it is routed.
+
+Run P14 builds release 1.1's base from an empty folder
+(``/var/cache/tgen-p14``) for release 1.2, with ``make signoff THREADS=10
+SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+0b60ebe, started at 14:50 UTC on 2026-12-28 before the ECO's targets
+existed. It was stopped by hand when its detailed route began, after the
+global route, because the session could not have held the rest of it.
+Its stage databases stay in its folder, so that the build can go on from
+the detailed route; it has no row below yet.
+
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

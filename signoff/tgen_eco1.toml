@@ -78,3 +78,20 @@ built     = "build/tgen_eco1/views/tgen_*.lib"
 [[rebuilt]]
 committed = "views/tgen_*.sdc"
 built     = "build/tgen_eco1/views/tgen_*.sdc"
+
+# ===========================================================================
+# Goals
+# ===========================================================================
+# Bounds from the changed cones, 64 gates entered by 50 nets (Cowfish-TGEN
+# specification, section 8.3)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 323
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 178

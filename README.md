@@ -29,6 +29,25 @@ and only their whole-file checksums, time stamps included, were kept. Release 1.
 P10) is the release before. The RTL is frozen (runs/rtl_freeze.rst) and
 unchanged since release 1.0.
 
+**Release 1.2** is in progress and not signed off. It changes two things
+at the ports: a record dropped in the clock of a `LINK_ERR` write is
+counted, and `ID` reads 0x54470101, whose low byte is the revision
+(Cowfish-TGEN interface, sections 7.1 and 7.3). It is built as the
+functional ECO `eco1` on release 1.1's final database, with every placed
+cell kept (Cowfish-TGEN specification, section 8). What stands: the
+patch of the RTL, model and testbench under eco/eco1/, which
+`make eco1-source` applies to a copy in the build folder and whose lock,
+design and bench checks pass in CI under signoff/tgen_eco1.toml; the
+synthesis of the copy; the proof of the changed registers; and the edit
+of the final database up to the placement of the new cells, tried once on
+run P13's database (runs/E04_eco1_edit.rst). Open: the repair and
+incremental route of the touched nets, fill, the ECO's reports, SPEF,
+GDS and views, the `make signoff` target that runs the ECO, the ECO's
+sign-off and record, and run P14, a build of the base from an empty folder
+that was stopped after its global route (runs/runs.rst). Nothing of
+signoff/tgen_eco1.toml beyond lock, design and bench has been run, and
+views/ still holds release 1.1's views.
+
 Release 1.1 changes the flow from the placement on (Cowfish-TGEN
 release note, section 4): builds repeat, the clock tree's balance aims at
 a fixed window and gives far registers a copy of their leaf buffer, the
@@ -108,8 +127,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs fifteen checks as the steps of one make, each as soon as its
-inputs stand. Sign-off's function checks (lock, design, bench, coverage,
+It runs sixteen checks as the steps of one make, each as soon as its
+inputs stand. The sixteenth applies the patch of ECO `eco1` to a copy
+and runs sign-off's lock, design and bench checks on it under
+signoff/tgen_eco1.toml. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
 of the floorplan, scan chain, SLVT, mutant equivalence, route memory,
 estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check starts when
@@ -202,6 +223,12 @@ build/), their `-selftest` twins, `stage-times`,
 `check-floorplan`, `check-vt`, `fourstate`, `clean` and
 `clean-backend`. `PENDING_EDGES=N` on the make command line synthesizes
 another size for trials.
+
+The stages of ECO `eco1` written so far run on an existing base folder
+and write under build/tgen_eco1/: `make eco1-source` (the patched copy),
+`eco1-synth` (its synthesis by the base configuration) and `eco1-edit`
+(the changed registers, their cones and the edited database with the new
+cells placed). Give them `THREADS=10` as well.
 
 ## Tools
 
