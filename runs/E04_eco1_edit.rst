@@ -11,8 +11,9 @@ Release 1.2 is release 1.1's routed block with the ``LINK_ERR`` clear and
 record covers the stages of the ECO written so far: the patched copy of
 the sources, its synthesis, the proof that finds the changed registers,
 the cone extraction and the edit of release 1.1's final database up to
-the placement of the new cells. Routing, repair, fill, reports and views
-of the ECO are not written yet, so nothing here is signed off.
+the placement of the new cells, and one trial of the incremental route,
+which failed (section 5). Repair, fill, reports and views of the ECO are
+not written yet, so nothing here is signed off.
 
 1 Run
 =====
@@ -25,6 +26,7 @@ THREADS=10:
 .. code-block:: text
 
    make eco1-source eco1-synth eco1-edit THREADS=10
+   make eco1-route THREADS=10
 
 No base stage was redone. The run is not P14, which builds the base from
 an empty folder (runs/runs.rst).
@@ -118,7 +120,30 @@ The first trial of the edit stopped at the first register, because the
 database stores the brackets of escaped Verilog names escaped. The stage
 now escapes them for its look-ups.
 
-5 Open
+5 Incremental route trial
+=========================
+
+``make eco1-route THREADS=10`` ran the flow's incremental route on the
+edited database. It held 123,973 routed nets, freed 278 neighbours, and
+rerouted 34 of them. The router reported no violation, and no held wire
+changed. The stage failed, as its own check must, because the 64 new nets
+were left without wires:
+
+.. code-block:: text
+
+   eco_route: 114 signal nets to route, 124251 routed nets held
+   eco_route: 0 of 123973 held wires differ from the input
+   eco_route: 34 of 278 free nets rerouted, 35 rule check boxes
+   eco_route: 0 DRC violations
+   eco_route: 64 signal nets without wires
+   eco_route: session route failed (935.5 s, 19.0 GB)
+
+The edit made the new nets without global-route guides. The flow's own
+ECO stage opens ``global_route -start_incremental`` before its edits and
+closes it after the placement, which gives new nets their guides. The
+edit stage must do the same before the route is tried again.
+
+6 Open
 ======
 
 - The cones copy synthesis's own buffers. The count register's cone holds
@@ -128,7 +153,7 @@ now escapes them for its look-ups.
   touched nets, would cut the cells added and the nets rerouted.
 - The cones repeat logic that the database already holds, such as the
   count's saturation detector. The method copies the whole cone by design.
-- Repair of the touched nets, the incremental route, fill, the reports of
+- Repair of the touched nets, a passing incremental route, fill, the reports of
   both modes at SS, TT and FF, SPEF, GDS and views of the ECO, and the
   ECO's sign-off are not written or run. Timing of the edited database was
   not read.

@@ -73,10 +73,14 @@ Run P14 builds release 1.1's base from an empty folder
 (``/var/cache/tgen-p14``) for release 1.2, with ``make signoff THREADS=10
 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on a clean checkout of commit
 0b60ebe, started at 14:50 UTC on 2026-12-28 before the ECO's targets
-existed. It was stopped by hand when its detailed route began, after the
-global route, because the session could not have held the rest of it.
-Its stage databases stay in its folder, so that the build can go on from
-the detailed route; it has no row below yet.
+existed. It ended at 16:10 UTC after its global route (no overflow),
+when the detailed route refused to start with 27.5 of its 36 GB
+available, because run E04's incremental route held 20 GB beside it; the
+session could not have held the rest of the build. Its floorplan,
+placement, clock tree and global route databases have the MD5 of run
+P13's, and its synthesized netlist differs in its source paths. They stay
+in its folder, so that the build can go on from the detailed route. It has
+no row below yet.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record

@@ -41,10 +41,11 @@ design and bench checks pass in CI under signoff/tgen_eco1.toml; the
 synthesis of the copy; the proof of the changed registers; and the edit
 of the final database up to the placement of the new cells, tried once on
 run P13's database (runs/E04_eco1_edit.rst). Open: the repair and
-incremental route of the touched nets, fill, the ECO's reports, SPEF,
+incremental route of the touched nets (a first route left the new nets
+without wires, because the edit gives them no global-route guides), fill, the ECO's reports, SPEF,
 GDS and views, the `make signoff` target that runs the ECO, the ECO's
 sign-off and record, and run P14, a build of the base from an empty folder
-that was stopped after its global route (runs/runs.rst). Nothing of
+that ended after its global route (runs/runs.rst). Nothing of
 signoff/tgen_eco1.toml beyond lock, design and bench has been run, and
 views/ still holds release 1.1's views.
 
@@ -228,7 +229,8 @@ The stages of ECO `eco1` written so far run on an existing base folder
 and write under build/tgen_eco1/: `make eco1-source` (the patched copy),
 `eco1-synth` (its synthesis by the base configuration) and `eco1-edit`
 (the changed registers, their cones and the edited database with the new
-cells placed). Give them `THREADS=10` as well.
+cells placed), and `eco1-route` (the flow's incremental route on the
+edited database, which does not pass yet). Give them `THREADS=10` as well.
 
 ## Tools
 
