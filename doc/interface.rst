@@ -261,6 +261,12 @@ A record is dropped and counted in ``LINK_ERR`` in two cases.
    * - channel FIFO full (the sequencer sent without a credit)
      - no
 
+A dropped record belongs to the ``clk_core`` clock in which it is
+presented: the clock that ends at the rising edge at which ``ev_valid`` is
+sampled high with the record, as for an accepted record (section 4.2). It
+is the drop of that clock for a write to ``LINK_ERR`` in the same clock
+(section 7.3).
+
 4.4 Ordering
 ------------
 
@@ -510,7 +516,8 @@ addresses below. Bits not listed read as zero and are ignored on write.
      - ``LINK_ERR``
      - RO, clear on write
      - 0
-     - bits 15:0 count dropped records, saturating at 0xFFFF
+     - bits 15:0 count dropped records, saturating at 0xFFFF; the clock
+       of the clear is given in section 7.3
    * - 0x0014
      - ``ACTIVE``
      - RO
@@ -543,7 +550,8 @@ apart.
      - a record dropped in the clock of a ``LINK_ERR`` write is not counted
    * - 1.2
      - 0x54470101
-     - that record is counted (section 7.3)
+     - that record is counted (section 7.3); the clock of the write is
+       the same in both releases
 
 7.2 Descriptor window
 ---------------------
@@ -576,6 +584,54 @@ same clock as a write to ``LINK_ERR`` is counted after the clear, so the
 counter reads 1 after that write, and 0 when no record was dropped in that
 clock. A write to a saturated counter thus also leaves 1 when a record is
 dropped in its clock.
+
+The clock of a ``LINK_ERR`` write is fixed at the ports as follows. Each
+``clk_core`` clock ends at a rising edge of ``clk_core``, and what is
+sampled at that edge belongs to it. Every rising edge of ``clk_cfg`` is a
+rising edge of ``clk_core`` (section 2), so a handshake of the AXI4-Lite
+port and the first edge at which the master sees a response each fall in
+one ``clk_core`` clock. Let clock h be the clock of the write's handshake,
+that is of the later of its write address and write data handshakes, and
+clock b the clock that ends at the first ``clk_cfg`` edge at which
+``axi_bvalid`` is high.
+
+* The write takes effect in ``clk_core`` clock b - 4, which ends at the
+  ``clk_cfg`` edge two ``clk_cfg`` clocks before the one that first shows
+  ``axi_bvalid``. This holds for every write to ``LINK_ERR`` outside a
+  reset.
+* Counted from the handshake, it is clock h + 2, which ends at the first
+  ``clk_cfg`` edge after the handshake, and b is h + 6. This holds when the
+  port is free at the handshake: no earlier transfer is still being
+  performed, and every earlier response was taken at that edge or before.
+  A write that meets an earlier transfer waits for that transfer's
+  response to be taken, so its clock comes later than h + 2, and only the
+  count back from ``axi_bvalid`` gives it.
+* ``axi_bready`` does not move the clock of the write.
+* The record dropped in the clock of the write is therefore the record
+  presented at the ``ev_valid`` and ``ev_record`` ports in clock b - 4
+  (section 4.3): at the ``clk_cfg`` edge after the handshake when the port
+  was free, and four ``clk_core`` clocks, two ``clk_cfg`` clocks, before
+  the edge that first shows ``axi_bvalid`` in every case.
+
+These clocks are the same in releases 1.1 and 1.2. The releases differ
+only in whether the record dropped in clock b - 4 is counted, as below for
+a record dropped in clock d and no other drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - ``LINK_ERR`` after the write, release 1.1
+     - ``LINK_ERR`` after the write, release 1.2
+   * - d < b - 4
+     - 0, cleared by the write
+     - 0, cleared by the write
+   * - d = b - 4, the clock of the write
+     - 0, not counted
+     - 1, counted after the clear
+   * - d > b - 4
+     - 1
+     - 1
 
 8 Resets
 ========
