@@ -25,7 +25,7 @@
        if (low > 16'hFFFF) low = 16'hFFFF;
 --- a/tb/tgen_tb.sv
 +++ b/tb/tgen_tb.sv
-@@ -2227,12 +2227,99 @@
+@@ -2227,12 +2227,109 @@
      wait_quiet(3000);
      axi_check(ADDR_LINK_ERR);
  
@@ -39,13 +39,18 @@
 +  // =========================================================================
 +  // LINK_ERR clear against a drop in the clocks around it
 +  // =========================================================================
-+  // The interface gives the outcome of a drop in the clock of a LINK_ERR
-+  // write, but not where that clock lies in the transfer. Each trial measures
-+  // its drop's acceptance clock from the first clk_cfg edge that shows
-+  // axi_bvalid, and the write is taken to be done CLEAR_LEAD clocks before
-+  // that edge (the block's own write latency, inside the window that the
-+  // model allows). The sweep must put the step from 0 to 1 at that offset.
-+  localparam int CLEAR_LEAD   = 4;
++  // A LINK_ERR write takes effect in the clk_core clock CLEAR_LEAD clocks
++  // before the one that ends at the first clk_cfg edge that shows
++  // axi_bvalid, and CLEAR_AFTER_HANDSHAKE clocks after the clock of the
++  // later of its write address and write data handshakes when the port is
++  // free at that handshake, as each trial's is. A dropped record belongs to
++  // the clock in which it is presented (Cowfish-TGEN interface, sections 4.3
++  // and 7.3). Each trial measures its drop's clock from that response edge
++  // and checks the write's handshake against it. The sweep must put the step
++  // from 0 to 1 at -CLEAR_LEAD, the clock of the write; release 1.1, which
++  // does not count that clock's drop, has it at -CLEAR_LEAD + 1.
++  localparam int CLEAR_LEAD            = 4;
++  localparam int CLEAR_AFTER_HANDSHAKE = 2;
 +  localparam int SWEEP_FIRST  = -3;
 +  localparam int SWEEP_LAST   = 10;
 +
@@ -75,6 +80,11 @@
 +      forced.push_back(drop);
 +    end
 +    axi_wait(tag);
++    // the port is free at the write's handshakes
++    if (b_first - CLEAR_LEAD != (aw_clock > w_clock ? aw_clock : w_clock) + CLEAR_AFTER_HANDSHAKE) begin
++      model.fail($sformatf("LINK_ERR write handshake in clock %0d and response first seen in clock %0d, expected %0d clocks apart",
++                           aw_clock > w_clock ? aw_clock : w_clock, b_first, CLEAR_AFTER_HANDSHAKE + CLEAR_LEAD));
++    end
 +    wait_quiet(1000);
 +
 +    positions.delete();
@@ -125,7 +135,7 @@
    // LINK_ERR counts to 0xFFFF and stays there, one drop a clock over all channels
    localparam int SATURATION_DROPS = 65535 + 40;
  
-@@ -2252,7 +2339,22 @@
+@@ -2252,7 +2349,22 @@
                                                        data, SATURATION_DROPS));
      scenario_checks++;
  
@@ -149,7 +159,7 @@
      for (int i = 0; i < 5; i++) send_malformed(i, 36'h0_0000_0010);
      wait_quiet(1000);
      axi_check(ADDR_LINK_ERR);
-@@ -2279,6 +2381,11 @@
+@@ -2279,6 +2391,11 @@
      axi_check(ADDR_RELOAD_LO);
      axi_check(ADDR_RELOAD_HI);
      check_registers();
