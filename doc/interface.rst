@@ -587,10 +587,12 @@ dropped in its clock.
 
 The clock of a ``LINK_ERR`` write is fixed at the ports as follows. Each
 ``clk_core`` clock ends at a rising edge of ``clk_core``, and what is
-sampled at that edge belongs to it. Every rising edge of ``clk_cfg`` is a
-rising edge of ``clk_core`` (section 2), so a handshake of the AXI4-Lite
-port and the first edge at which the master sees a response each fall in
-one ``clk_core`` clock. Let clock h be the clock of the write's handshake,
+sampled at that edge belongs to it. ``clk_cfg`` runs at half the frequency
+of ``clk_core``, and every rising edge of ``clk_cfg`` is a rising edge of
+``clk_core`` (section 2), so a handshake of the AXI4-Lite port and the
+first edge at which the master sees a response each fall in one
+``clk_core`` clock, and one ``clk_cfg`` clock is two ``clk_core`` clocks.
+The figures below are for these clocks. Let clock h be the clock of the write's handshake,
 that is of the later of its write address and write data handshakes, and
 clock b the clock that ends at the first ``clk_cfg`` edge at which
 ``axi_bvalid`` is high.
