@@ -308,7 +308,8 @@ SIGNOFF_CORES  ?= 4
 CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
-               check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function
+               check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function \
+               eco-cones-selftest eco-except-selftest
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO1_FUNCTION := lock,design,bench
 
@@ -393,10 +394,10 @@ $(eval $(call ci_step,check-vt,$(CI_MAKE) -o $(CI_PLACED) check-vt))
 ci-check-floorplan ci-check-vt: ci-place
 
 # Self-tests and RTL checks
-$(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest,\
+$(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest eco-cones-selftest,\
   $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
-$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
-ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest: ci-settings
+$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest eco-except-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
+ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest ci-eco-cones-selftest: ci-settings
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
@@ -796,10 +797,16 @@ ECO1_SRC := $(ECO1)/src
 $(ECO1_SRC)/inputs.sha: $(wildcard eco/eco1/*.patch) $(RTL) $(wildcard tb/*.sv) design.json scripts/eco_source.py FORCE
 	$(call stamp)
 
+# The patched RTL's checksums, which synthesis and the register proof
+# depend on, so that a change of the bench alone redoes neither
 $(ECO1_SRC)/design.json: $(ECO1_SRC)/inputs.sha
 	mv $< $(ECO1)/src.sha
 	$(PYTHON_EXE) scripts/eco_source.py eco/eco1 $(ECO1_SRC)
 	mv $(ECO1)/src.sha $<
+
+$(ECO1_SRC)/rtl.sha: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC) && sha256sum rtl/* > rtl.sha.next
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 eco1-source: $(ECO1_SRC)/design.json
 
@@ -811,7 +818,7 @@ ECO1_SYNTH := $(ECO1)/synth
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)/1_synth.v
 
-$(ECO1_SYNTH)/inputs.sha: $(ECO1_SRC)/design.json $(CONFIG) flow/synth_canonicalize.tcl constraints/tgen_func.sdc FORCE
+$(ECO1_SYNTH)/inputs.sha: $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl.sha $(CONFIG) flow/synth_canonicalize.tcl constraints/tgen_func.sdc FORCE
 	$(call stamp,PENDING_EDGES=$(PENDING_EDGES) $(ECO1_RTL))
 
 $(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/inputs.sha
@@ -826,32 +833,82 @@ $(ECO1_SYNTH)/1_synth.v: $(ECO1_SYNTH)/inputs.sha
 	@echo "eco1 synth: $$(cat $(ECO1_SYNTH)/synth.time)"
 
 # Registers whose next state the patch changes, by proof against the base RTL
-$(ECO1)/registers/inputs.sha: $(ECO1_SRC)/design.json $(RTL) design.json eco/eco_registers.py FORCE
+$(ECO1)/registers/inputs.sha: $(ECO1_SRC)/design.json $(ECO1_SRC)/rtl.sha $(RTL) design.json eco/eco_registers.py FORCE
 	$(call stamp,$(ECO1_RTL))
 
 $(ECO1)/registers/registers.txt: $(ECO1)/registers/inputs.sha
 	$(PYTHON_EXE) eco/eco_registers.py design.json $(ECO1_SRC)/design.json $(ECO1)/registers
 
-# Their fan-in cones in the patched netlist, as Tcl lists for the edit
+# The gates of the patched netlist that the final database lacks, cut at
+# the nets whose function it already drives, as Tcl lists for the edit
 ECO1_LEFS = $(shell sed -n 's/^set platform(\(SC_LEF\|ADDITIONAL_LEFS\)) {\(.*\)}$$/\2/p' $(BUILD)/synth/platform.tcl)
+ECO1_LIBS = $(shell sed -n 's/^set platform(SLOW_LIB_FILES) {\(.*\)}$$/\1/p' $(BUILD)/synth/platform.tcl)
 
-$(ECO1)/cones/inputs.sha: $(ECO1_SYNTH)/1_synth.v $(ECO1)/registers/registers.txt $(BUILD)/synth/platform.tcl eco/eco_cones.py FORCE
+$(ECO1)/cones/inputs.sha: $(ECO1_SYNTH)/1_synth.v $(BUILD)/synth/1_synth.v $(FINAL)/6_final.v $(ECO1)/registers/registers.txt \
+                          $(BUILD)/synth/platform.tcl eco/eco_cones.py FORCE
 	$(call stamp)
 
 $(ECO1)/cones/cones.tcl: $(ECO1)/cones/inputs.sha
-	$(PYTHON_EXE) eco/eco_cones.py --tcl $(ECO1_SYNTH)/1_synth.v $(ECO1)/registers/registers.txt $(ECO1_LEFS) > $@.next
+	$(PYTHON_EXE) eco/eco_cones.py --tcl --report $(ECO1)/cones/cones.txt $(ECO1_SYNTH)/1_synth.v $(BUILD)/synth/1_synth.v \
+	  $(FINAL)/6_final.v $(ECO1)/registers/registers.txt $(ECO1_LEFS) $(ECO1_LIBS) > $@.next
 	mv $@.next $@
+	@tail -n 1 $(ECO1)/cones/cones.txt
+
+# The matcher must copy a gate whose base twin has the same inputs and a
+# different function, and cut the unchanged cone. A copy of it that ignores
+# the cell function must be stopped by the proof of its cut.
+.PHONY: eco-cones-selftest
+ECO1_SELFTEST := $(BUILD)/eco_selftest
+ECO1_CASE     := eco/selftest/cones_patched.v eco/selftest/cones_base.v eco/selftest/cones_base.v eco/selftest/cones_registers.txt
+
+eco-cones-selftest: $(BUILD)/synth/platform.tcl
+	@mkdir -p $(ECO1_SELFTEST)
+	$(PYTHON_EXE) eco/eco_cones.py --report $(ECO1_SELFTEST)/cones.txt $(ECO1_CASE) $(ECO1_LEFS) $(ECO1_LIBS) > $(ECO1_SELFTEST)/cones.json
+	grep -qx 'eco_cones: gate g_and AND2x2_ASAP7_75t_R A=a B=b Y=n_and' $(ECO1_SELFTEST)/cones.txt
+	grep -qx 'eco_cones: entering net n_mix, cut, from g_mix/Y (AND2x2_ASAP7_75t_R)' $(ECO1_SELFTEST)/cones.txt
+	grep -qx 'eco_cones: 2 registers, 1 gates, 3 entering nets of which 1 cut at matched nets' $(ECO1_SELFTEST)/cones.txt
+	sed '/^def function(master):/a\    return ""' eco/eco_cones.py > $(ECO1_SELFTEST)/eco_cones_no_function.py
+	! cmp -s eco/eco_cones.py $(ECO1_SELFTEST)/eco_cones_no_function.py
+	@if $(PYTHON_EXE) $(ECO1_SELFTEST)/eco_cones_no_function.py $(ECO1_CASE) $(ECO1_LEFS) $(ECO1_LIBS) \
+	    > $(ECO1_SELFTEST)/no_function.json 2> $(ECO1_SELFTEST)/no_function.log; then \
+	  echo "eco-cones-selftest: the matcher without cell functions passed, a failure was expected"; exit 1; \
+	fi
+	grep 'whose function differs' $(ECO1_SELFTEST)/no_function.log
+	@echo "eco-cones-selftest: the changed gate was copied, and the matcher without cell functions was stopped"
 
 # The cones copied into release 1.1's final database, dead gates removed and
 # the new cells placed with every other cell locked
 .PHONY: eco1-edit
 eco1-edit: $(ECO1)/edit/1_edit.odb
 
-$(ECO1)/edit/1_edit.odb.sha: $(FINAL)/6_final.odb $(ECO1)/cones/cones.tcl eco/eco_edit.tcl flow/settings.tcl $(BUILD)/synth/platform.tcl FORCE
+$(ECO1)/edit/1_edit.odb.sha: $(FINAL)/6_final.odb $(ECO1)/cones/cones.tcl eco/eco_edit.tcl eco/eco_paths.tcl flow/settings.tcl $(BACKEND) $(BUILD)/synth/platform.tcl FORCE
 	$(call stamp,ECO_NAME=eco1)
 
 $(ECO1)/edit/1_edit.odb: $(ECO1)/edit/1_edit.odb.sha
 	$(call step,eco_edit,eco/eco_edit.tcl,$(FINAL)/6_final.odb,$@,ECO_NAME=eco1 ECO_CONES=$(ECO1)/cones/cones.tcl)
+
+# The frozen check's exceptions in the ECO's configuration, from the cells
+# that the edit removed, and the check that they are current
+.PHONY: eco1-except eco1-except-check eco-except-selftest
+eco1-except: $(ECO1)/edit/1_edit.odb
+	$(PYTHON_EXE) eco/eco_except.py $(ECO1)/edit/reports/removed.txt signoff/tgen_eco1.toml
+
+eco1-except-check: $(ECO1)/edit/1_edit.odb
+	$(PYTHON_EXE) eco/eco_except.py --check $(ECO1)/edit/reports/removed.txt signoff/tgen_eco1.toml
+
+# The check must fail once the edit removes a cell that the list lacks.
+eco-except-selftest:
+	@mkdir -p $(ECO1_SELFTEST)
+	printf 'dead _000001_ INVx1_ASAP7_75t_R\nfill FILLER_1\n' > $(ECO1_SELFTEST)/removed.txt
+	cp signoff/tgen_eco1.toml $(ECO1_SELFTEST)/config.toml
+	$(PYTHON_EXE) eco/eco_except.py $(ECO1_SELFTEST)/removed.txt $(ECO1_SELFTEST)/config.toml
+	$(PYTHON_EXE) eco/eco_except.py --check $(ECO1_SELFTEST)/removed.txt $(ECO1_SELFTEST)/config.toml
+	signoff validate $(ECO1_SELFTEST)/config.toml
+	echo 'fill FILLER_2' >> $(ECO1_SELFTEST)/removed.txt
+	@if $(PYTHON_EXE) eco/eco_except.py --check $(ECO1_SELFTEST)/removed.txt $(ECO1_SELFTEST)/config.toml; then \
+	  echo "eco-except-selftest: a stale list passed, a failure was expected"; exit 1; \
+	fi
+	@echo "eco-except-selftest: the current list passed and the stale one failed"
 
 # The touched nets routed by the flow's incremental route and its marker
 # check, which route every signal net left without wires

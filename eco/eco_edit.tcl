@@ -2,13 +2,17 @@
 # eco_edit.tcl : changed cones copied into the signed-off database
 # ---------------------------------------------------------------------------
 
-source flow/settings.tcl
-open_stage $::env(INPUT_DB)
+source flow/corners.tcl
+open_corners $::env(INPUT_DB)
+read_mode func 1
+set_dont_use $platform(DONT_USE_CELLS)
 source $::env(ECO_CONES)
 
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set tag   $::env(ECO_NAME)
+set db        [ord::get_db]
+set block     [ord::get_db_block]
+set tag       $::env(ECO_NAME)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
 
 proc signal_loads {net} {
     set count [llength [$net getBTerms]]
@@ -18,6 +22,10 @@ proc signal_loads {net} {
         }
     }
     return $count
+}
+
+proc is_signal {net} {
+    return [expr {[$net getSigType] ni {POWER GROUND}}]
 }
 
 # Bus bits of escaped Verilog names are stored with their brackets escaped.
@@ -34,6 +42,48 @@ proc new_name {kind} {
     }
     return $name
 }
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# ===========================================================================
+# Snapshots
+# ===========================================================================
+
+set placement_before {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set placement_before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[is_signal $net]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# The global router takes the wires off the nets of every cell that an
+# edit touches, so every wire is detached during the edit and only the
+# touched nets lose theirs. The incremental global route gives the new
+# nets their guides.
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [is_signal $net]} {
+        $wire detach
+        dict set detached [$net getName] $wire
+    }
+}
+set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
+global_route -start_incremental
 
 # ===========================================================================
 # Nets entering the cones
@@ -146,6 +196,10 @@ while {[llength $sweep] > 0} {
         odb::dbInst_destroy $inst
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        if {[dict exists $detached [$net getName]]} {
+            odb::dbWire_destroy [dict get $detached [$net getName]]
+            dict unset detached [$net getName]
+        }
         odb::dbNet_destroy $net
     }
 }
@@ -195,20 +249,111 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# Every cell of the base stays where it is, so only new cells move.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $placement_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 detailed_placement
+
+# ===========================================================================
+# Repair of the touched nets
+# ===========================================================================
+
+proc touched_nets {} {
+    global block pins_before
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[is_signal $net] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+            lappend touched $net
+        }
+    }
+    return $touched
+}
+
+# Drive is left to the repair, which may size the new cells and buffer the
+# nets that the edit touched. Every other cell and net is held.
+set touched [touched_nets]
+set touched_names {}
+foreach net $touched {
+    dict set touched_names [$net getName] 1
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placement_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco_edit: [llength $touched] nets touched, [llength $held_insts] cells and [llength $held_nets] nets held for the repair"
+estimate_parasitics -placement
+repair_design -slew_margin 5 -cap_margin 5
+
+# ===========================================================================
+# Changed registers' paths
+# ===========================================================================
+
+source eco/eco_paths.tcl
+set registers [lmap register $eco_registers {[find_inst [lindex $register 0]] getName}]
+set missed [register_paths repair {slow fast} $registers $stage_dir/reports/paths_repair.txt]
+if {$missed} {
+    repair_timing -setup -setup_margin [expr {$eco_setup_aim + 5}] -skip_gate_cloning
+    repair_timing -hold -hold_margin [expr {$eco_hold_aim + 3}]
+    register_paths timing_repair {slow fast} $registers $stage_dir/reports/paths_timing_repair.txt
+}
+detailed_placement
+
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# ===========================================================================
+# Placement checks and fill
+# ===========================================================================
+
+set added {}
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement_before $name]} {
+        lappend added $inst
+        continue
+    }
+    lassign [dict get $placement_before $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+        puts "eco_edit: $name resized from $master to [[$inst getMaster] getName]"
+        incr resized
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        puts "eco_edit: $name moved"
+        incr moved
+    }
+}
+if {$resized || $moved} {
+    error "eco_edit: $resized cells of the base resized and $moved moved"
+}
+
 set boxes {}
-foreach inst $new_cells {
+foreach inst $added {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     puts "eco_edit: placed [$inst getName] ([[$inst getMaster] getName]) at [microns [$box xMin]] [microns [$box yMin]]"
@@ -236,21 +381,58 @@ foreach cell $fill {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-puts "eco_edit: [llength $fill_removed] fill cells under new cells removed: $fill_removed"
+puts "eco_edit: [llength $fill_removed] fill cells under new cells removed"
 check_placement -verbose
+
+set handle [open $stage_dir/reports/removed.txt w]
+foreach cell $removed {
+    puts $handle "dead [lindex $cell 0] [lindex $cell 1]"
+}
+foreach name $fill_removed {
+    puts $handle "fill $name"
+}
+close $handle
 
 # ===========================================================================
 # Touched nets
 # ===========================================================================
 
-# Nets that gained a pin lose their wires, so that the incremental route
-# routes them again; new nets have none.
+set touched [touched_nets]
+global_route -end_incremental
+
+dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+}
 set rerouted 0
-foreach net [lsort -unique $entering] {
+foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-puts "eco_edit: [llength $new_cells] cells added, [llength $removed] removed, wires of $rerouted entering nets destroyed"
+set guideless {}
+foreach net $touched {
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+        lappend guideless [$net getName]
+    }
+}
+if {[llength $guideless]} {
+    error "eco_edit: [llength $guideless] touched nets have no route guides: [lrange $guideless 0 9]"
+}
+
+# ===========================================================================
+# Timing before the route
+# ===========================================================================
+
+estimate_parasitics -global_routing
+set missed [register_paths global_route {slow fast} $registers $stage_dir/reports/paths_global_route.txt]
+puts "eco_edit: [llength $added] cells added, [llength $removed] dead cells and [llength $fill_removed] fill cells removed,\
+      0 resized, [llength $touched] nets touched, wires of $rerouted destroyed"
+if {$missed} {
+    error "eco_edit: $missed paths of the changed registers miss the aims at global route"
+}
 write_db $::env(OUTPUT_DB)

@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------------------
+# eco_paths.tcl : timing of the paths into and out of changed registers
+# ---------------------------------------------------------------------------
+
+# Setup among registers must keep 5 ps and every hold path 3 ps, as the
+# block's sign-off aims ask. Setup to a port is reported and not judged.
+set eco_setup_aim 5.0
+set eco_hold_aim  3.0
+
+# The worst setup and hold path into each register's data pin and out of
+# its clock pin at each corner, one line each, also written to REPORT;
+# returns the number of paths that miss the aims.
+proc register_paths {tag corners registers report} {
+    global eco_setup_aim eco_hold_aim
+    set missed 0
+    set handle [open $report w]
+    foreach name $registers {
+        foreach corner $corners {
+            foreach {direction pin} [list into $name/D out $name/CLK] {
+                foreach {check delay aim} [list setup max $eco_setup_aim hold min $eco_hold_aim] {
+                    set option [expr {$direction eq "into" ? "-to" : "-from"}]
+                    set paths [find_timing_paths $option [get_pins $pin] -path_delay $delay -corner $corner \
+                                   -group_path_count 1 -endpoint_path_count 1]
+                    if {![llength $paths]} {
+                        close $handle
+                        error "eco_paths: no $check path $direction $name at $corner"
+                    }
+                    set path  [lindex $paths 0]
+                    set slack [get_property $path slack]
+                    set end   [get_property $path endpoint]
+                    set judged [expr {$check eq "hold" || ![get_property $end is_port]}]
+                    set verdict [expr {!$judged ? "not judged" : $slack >= $aim ? "met" : "MISSED"}]
+                    set line [format "eco_paths: %-12s %-4s %-5s %-4s %8.1f ps  %s -> %s  (%s)" $tag $corner $check \
+                                  $direction $slack [get_full_name [get_property $path startpoint]] [get_full_name $end] $verdict]
+                    puts $line
+                    puts $handle $line
+                    if {$verdict eq "MISSED"} {
+                        incr missed
+                    }
+                }
+            }
+        }
+    }
+    close $handle
+    return $missed
+}
+
+# ===========================================================================
+# Extracted timing session
+# ===========================================================================
+
+# One mode and one corner, timed as sign-off times them, on the routed
+# database and its extracted parasitics
+if {[info exists ::env(ECO_PATHS_DB)]} {
+    source flow/corners.tcl
+    source flow/extraction.tcl
+    source flow/signoff_session.tcl
+    set mode   $::env(MODE)
+    set corner $::env(CORNER)
+    set report $::env(ECO_PATHS_REPORT)
+    file mkdir [file dirname $report]
+    open_signoff_session $::env(ECO_PATHS_DB) [file rootname $::env(ECO_PATHS_DB)].spef $mode $corner \
+        [file join [file dirname $report] liberty ${mode}_$corner]
+    set registers {}
+    foreach name $::env(ECO_PATHS_REGISTERS) {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            error "eco_paths: no register $name in $::env(ECO_PATHS_DB)"
+        }
+        lappend registers [$inst getName]
+    }
+    set missed [register_paths "$mode" [list $corner] $registers $report]
+    if {$missed} {
+        error "eco_paths: $missed paths of the changed registers miss the aims in $mode at $corner"
+    }
+}
