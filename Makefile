@@ -917,5 +917,36 @@ eco1-route: $(ECO1)/route/2_route.odb
 
 $(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ECO1)/edit/1_edit.odb,$(ECO1)/route/2_route.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ECO1)/route/route.lock ROUTE_THREADS=$(THREADS)))
 
+# Self-tests of the ECO scripts
+.PHONY: eco-registers-selftest
+
+ECO_CASES              := tests/cases/eco
+ECO_REGISTERS_SELFTEST := $(BUILD)/check/eco_registers
+
+# The proof of eco1's patch must list exactly its two registers, and with a
+# patch on top that also changes u_intake.credit_drop_q, that register
+# beside them. Each register is also listed under the names of the ports
+# and block inputs that it feeds. The two proofs of the whole block run side
+# by side, 4 to 7 minutes.
+eco-registers-selftest:
+	@rm -rf $(ECO_REGISTERS_SELFTEST) && mkdir -p $(ECO_REGISTERS_SELFTEST)
+	$(PYTHON_EXE) scripts/eco_source.py eco/eco1 $(ECO_REGISTERS_SELFTEST)/eco1 > $(ECO_REGISTERS_SELFTEST)/eco1_source.log
+	$(PYTHON_EXE) scripts/eco_source.py eco/eco1 $(ECO_REGISTERS_SELFTEST)/credit_drop_full > $(ECO_REGISTERS_SELFTEST)/credit_drop_full_source.log
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --batch --forward -d $(ECO_REGISTERS_SELFTEST)/credit_drop_full \
+	  -i $(abspath $(ECO_CASES)/credit_drop_full.patch)
+	@status=0; \
+	$(PYTHON_EXE) eco/eco_registers.py design.json $(ECO_REGISTERS_SELFTEST)/eco1/design.json $(ECO_REGISTERS_SELFTEST)/eco1/registers \
+	  > $(ECO_REGISTERS_SELFTEST)/eco1.log 2>&1 & eco1_job=$$!; \
+	$(PYTHON_EXE) eco/eco_registers.py design.json $(ECO_REGISTERS_SELFTEST)/credit_drop_full/design.json \
+	  $(ECO_REGISTERS_SELFTEST)/credit_drop_full/registers > $(ECO_REGISTERS_SELFTEST)/credit_drop_full.log 2>&1 || status=1; \
+	wait $$eco1_job || status=1; \
+	for case in eco1 credit_drop_full; do sed "s/^/$$case: /" $(ECO_REGISTERS_SELFTEST)/$$case.log; done; \
+	[ $$status -eq 0 ] || { echo "eco-registers-selftest: a proof did not end, see $(ECO_REGISTERS_SELFTEST)"; exit 1; }
+	@for case in eco1 credit_drop_full; do \
+	  diff $(ECO_CASES)/$${case}_registers.txt $(ECO_REGISTERS_SELFTEST)/$$case/registers/registers.txt \
+	    || { echo "eco-registers-selftest: $$case does not list exactly the registers of $(ECO_CASES)/$${case}_registers.txt"; exit 1; }; \
+	done
+	@echo "eco-registers-selftest: eco1 lists its two registers and the patch on top adds u_intake.credit_drop_q beside them, as it must"
+
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)
