@@ -918,7 +918,7 @@ eco1-route: $(ECO1)/route/2_route.odb
 $(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ECO1)/edit/1_edit.odb,$(ECO1)/route/2_route.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ECO1)/route/route.lock ROUTE_THREADS=$(THREADS)))
 
 # Self-tests of the ECO scripts
-.PHONY: eco-registers-selftest
+.PHONY: eco-registers-selftest eco-edit-selftest
 
 ECO_CASES              := tests/cases/eco
 ECO_REGISTERS_SELFTEST := $(BUILD)/check/eco_registers
@@ -947,6 +947,38 @@ eco-registers-selftest:
 	    || { echo "eco-registers-selftest: $$case does not list exactly the registers of $(ECO_CASES)/$${case}_registers.txt"; exit 1; }; \
 	done
 	@echo "eco-registers-selftest: eco1 lists its two registers and the patch on top adds u_intake.credit_drop_q beside them, as it must"
+
+ECO_EDIT_SELFTEST := $(BUILD)/check/eco_edit
+
+# The edit runs on the placed database with a cones file of one buffer
+# from ev_valid to the data input of LINK_ERR bit 0, named as synthesis
+# names it, and must move that input and end. With bit 16, which no
+# register has, it must stop at the register's name.
+eco-edit-selftest: $(PLACE)/3_placed.odb
+	@rm -rf $(ECO_EDIT_SELFTEST) && mkdir -p $(ECO_EDIT_SELFTEST)
+	@present=$$(awk '$$2 ~ /^\\u_intake\.link_err_count\[0\]\$$/ { print substr($$2, 2) }' $(BUILD)/synth/1_synth.v); \
+	[ -n "$$present" ] || { echo "eco-edit-selftest: no register of LINK_ERR bit 0 in $(BUILD)/synth/1_synth.v"; exit 1; }; \
+	absent=$${present/\[0\]/[16]}; \
+	for case in present absent; do \
+	  register=$${!case}; \
+	  printf '%s\n' 'set eco_registers {' "    {{$$register} {eco_data}}" '}' \
+	    'set eco_entries {' '    {{eco_valid} port {ev_valid} {} {}}' '}' \
+	    'set eco_gates {' '    {{eco_buffer} BUFx2_ASAP7_75t_R {A {eco_valid} Y {eco_data}}}' '}' \
+	    > $(ECO_EDIT_SELFTEST)/$$case.tcl; \
+	  status=0; PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl INPUT_DB=$(PLACE)/3_placed.odb \
+	    OUTPUT_DB=$(ECO_EDIT_SELFTEST)/$$case.odb ECO_NAME=selftest ECO_CONES=$(ECO_EDIT_SELFTEST)/$$case.tcl \
+	    $(OPENROAD) eco/eco_edit.tcl > $(ECO_EDIT_SELFTEST)/$$case.log 2>&1 || status=$$?; \
+	  grep 'eco_edit' $(ECO_EDIT_SELFTEST)/$$case.log | sed "s/^/$$case: /"; \
+	  if [ $$case = present ]; then \
+	    [ $$status -eq 0 ] && grep -qxF "eco_edit: $$register/D now on the patched cone" $(ECO_EDIT_SELFTEST)/$$case.log \
+	      || { echo "eco-edit-selftest: the edit of $$register did not pass (exit $$status)"; exit 1; }; \
+	    echo "eco-edit-selftest: $$register is found, its data input moved and the edit passed"; \
+	  else \
+	    [ $$status -ne 0 ] && grep -qF "eco_edit: no register $$register in the database" $(ECO_EDIT_SELFTEST)/$$case.log \
+	      || { echo "eco-edit-selftest: the missing register $$register did not stop the edit"; exit 1; }; \
+	    echo "eco-edit-selftest: the missing register $$register stops the edit, as it must"; \
+	  fi; \
+	done
 
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)
