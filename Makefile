@@ -309,7 +309,7 @@ CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
                check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function \
-               eco-cones-selftest eco-except-selftest
+               eco-cones-selftest eco-except-selftest eco-registers-selftest eco-edit-selftest
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO1_FUNCTION := lock,design,bench
 
@@ -340,7 +340,7 @@ ci:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] || status=1; \
-	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size, early sign-off and the function checks of ECO eco1 passed"; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size, early sign-off, the function checks of ECO eco1 and the self-tests of its register proof and edit passed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
@@ -398,6 +398,14 @@ $(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest
   $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
 $(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest eco-except-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
 ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest ci-eco-cones-selftest: ci-settings
+
+# ECO scripts
+# The register self-test's two proofs of the whole block wait for synthesis,
+# since beside it they would slow the critical path.
+$(eval $(call ci_step,eco-registers-selftest,$(CI_MAKE) eco-registers-selftest))
+$(eval $(call ci_step,eco-edit-selftest,$(CI_MAKE) -o $(CI_PLACED) eco-edit-selftest))
+ci-eco-registers-selftest: ci-synth
+ci-eco-edit-selftest: ci-place
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place

@@ -128,16 +128,25 @@ The test command, which CI runs:
 
     make ci
 
-It runs sixteen checks as the steps of one make, each as soon as its
-inputs stand. The sixteenth applies the patch of ECO `eco1` to a copy
-and runs sign-off's lock, design and bench checks on it under
-signoff/tgen_eco1.toml. Sign-off's function checks (lock, design, bench, coverage,
+It runs eighteen checks as the steps of one make, each as soon as its
+inputs stand. Three of them serve ECO `eco1`. One applies its patch to a
+copy and runs sign-off's lock, design and bench checks on it under
+signoff/tgen_eco1.toml. The self-test of the register proof
+(`eco-registers-selftest`) proves the patch, and a copy with a further
+change to `u_intake.credit_drop_q` (tests/cases/eco/), against the base
+on the whole block, and requires each to list exactly the registers
+given there.
+The self-test of the edit (`eco-edit-selftest`) runs it on the placed
+database with two cones files that it writes, one on a register of the
+database, which must pass, and one on a register that is absent, which
+must stop the edit. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
 of the floorplan, scan chain, SLVT, mutant equivalence, route memory,
-estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check starts when
-synthesis ends, and placement runs on through the placed database with
-the reports of both modes. The floorplan and SLVT checks and `signoff
-run --early` then run together on the placed database. Each step writes
+estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check and the
+register proof's self-test start when synthesis ends, and placement runs
+on through the placed database with the reports of both modes. The
+floorplan and SLVT checks, the edit's self-test and `signoff run --early`
+then run together on the placed database. Each step writes
 its log to build/tgen/ci/, prints the end of it if it fails, and is
 printed whole after the last step. Every step runs to its end, and CI
 fails when any step failed or could not run.
@@ -231,6 +240,8 @@ and write under build/tgen_eco1/: `make eco1-source` (the patched copy),
 (the changed registers, their cones and the edited database with the new
 cells placed), and `eco1-route` (the flow's incremental route on the
 edited database, which does not pass yet). Give them `THREADS=10` as well.
+The self-tests `eco-registers-selftest` and `eco-edit-selftest` (the
+second on the placed database) check the proof and the edit scripts.
 
 ## Tools
 
