@@ -212,9 +212,9 @@ puts "eco_edit: [llength $removed] dead cells removed"
 # Placement of the new cells
 # ===========================================================================
 
-# Each new cell starts at the mean of the placed pins on its nets, twice
-# over so that cells fed by new cells follow them.
-for {set round 0} {$round < 2} {incr round} {
+# Each new cell starts at the mean of the placed pins on its nets, four
+# times over so that chains of new cells settle between their ends.
+for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_cells {
         set x 0
         set y 0
@@ -308,10 +308,88 @@ repair_design -slew_margin 5 -cap_margin 5
 source eco/eco_paths.tcl
 set registers [lmap register $eco_registers {[find_inst [lindex $register 0]] getName}]
 set missed [register_paths repair {slow fast} $registers $stage_dir/reports/paths_repair.txt]
-if {$missed} {
-    repair_timing -setup -setup_margin [expr {$eco_setup_aim + 5}] -skip_gate_cloning
-    repair_timing -hold -hold_margin [expr {$eco_hold_aim + 3}]
-    register_paths timing_repair {slow fast} $registers $stage_dir/reports/paths_timing_repair.txt
+
+# The resizer's timing repair works on every violating endpoint of the
+# block, and with the rest held it only buffers nets that the edit
+# touched for paths that it did not change. Setup of the changed
+# registers is therefore mended on the new cells of their own paths: each
+# is tried in every allowed size and Vt of its function, and the one that
+# leaves the endpoint the most slack is kept.
+proc worst_setup {pin corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner \
+                   -group_path_count 1 -endpoint_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc allowed_master {name} {
+    foreach pattern $::platform(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc equivalent_masters {master} {
+    set drive {(x\d+(p\d+)?|xp\d+)_ASAP7_75t_(L|R|SL)}
+    if {![regexp "^(.+?)$drive\$" $master -> stem]} {
+        return {}
+    }
+    set found {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            if {[regexp "^[string map {( \\( ) \\)} $stem]$drive\$" $name] && [allowed_master $name]} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+set sized 0
+foreach register $registers {
+    foreach corner {slow fast} {
+        set pin $register/D
+        if {[worst_setup $pin $corner] >= $eco_setup_aim} {
+            continue
+        }
+        set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner \
+                              -group_path_count 1 -endpoint_path_count 1] 0]
+        set cells {}
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin is_port]} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $point_pin]]
+            if {[string match ${tag}_* $name] && $name ni $cells} {
+                lappend cells $name
+            }
+        }
+        foreach name $cells {
+            set original [get_property [get_cells $name] ref_name]
+            set best_master $original
+            set best_slack [worst_setup $pin $corner]
+            foreach candidate [equivalent_masters $original] {
+                replace_cell $name $candidate
+                set slack [worst_setup $pin $corner]
+                if {$slack > $best_slack + 0.1} {
+                    set best_slack $slack
+                    set best_master $candidate
+                }
+            }
+            replace_cell $name $best_master
+            if {$best_master ne $original} {
+                puts [format "eco_edit: %s from %s to %s, %s at %s %.1f ps" $name $original $best_master $pin $corner $best_slack]
+                incr sized
+            }
+        }
+    }
+}
+puts "eco_edit: $sized new cells resized for the changed registers' setup"
+if {$sized} {
+    register_paths sized {slow fast} $registers $stage_dir/reports/paths_sized.txt
 }
 detailed_placement
 

@@ -36,6 +36,8 @@ proc register_paths {tag corners registers report} {
                     puts $handle $line
                     if {$verdict eq "MISSED"} {
                         incr missed
+                        report_checks $option [get_pins $pin] -path_delay $delay -corner $corner \
+                            -fields {slew cap fanout} -digits 1
                     }
                 }
             }
