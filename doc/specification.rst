@@ -862,28 +862,46 @@ and the cone script takes those as the same registers.
 8.3 Cones and bounds
 --------------------
 
-The fan-in cone of each changed register is copied from the patched
-netlist, synthesized by the base script, into the final database, back to
-registers, memories and ports, whose names match. The register's data
-input is moved to the copy, and the gates of its old cone that are left
-without a load are removed. No cell of the database moves, and the new
-cells are placed near their loads with every other cell locked. Fill
-under a new cell is removed, and the rest of the fill stays in place.
+Only logic that the final database lacks is added. The nets of the
+patched netlist, synthesized by the base script, are matched to nets of
+the base netlist forward from the ports and from the registers, memories
+and kept blocks of the same name. A gate matches a base gate of the same
+cell function whose inputs are the matched nets. A net that matches no
+gate this way is looked up by its value over 1,024 random inputs among
+the base nets of the same inputs. Each changed register's cone is then
+walked back from its data input and cut at every matched net whose base
+driver is still in the final database with the same function. Every cut
+is proved equal to its base net by z3 before it is taken, so a wrong
+match stops the build. Buffers and inverter pairs are passed through,
+because drive belongs to the repair.
 
-The frozen check's figures are bounded from the cones. A cone of g gates
-entered by e nets adds g cells and reroutes at most g + e nets, since
-each new gate drives one new net and each entering net gains a load.
-Repair of the touched nets may add one buffer or resize one cell for
-each new net, which doubles the first bound.
+The gates beyond the cuts are copied into the final database, and the
+register's data input is moved to the copy. Gates of the old cone that
+are left without a load are removed. No cell of the database moves or is
+resized. The new cells are placed near their loads with every other cell
+locked, and fill under a new cell is removed. Only the touched nets may
+be repaired. Setup of the changed registers is mended on their own new
+cells by size and Vt, because the resizer's timing repair works on every
+endpoint of the block. The edit is wrapped in an incremental global
+route, which gives every new net its guides.
 
-The cones of the two registers hold g = 64 gates entered by e = 50 nets,
-and their placement cut 195 fill cells (run record E04). The sign-off
+The frozen check's figures are bounded from the cones. A cut cone of g
+gates entered by e nets adds g cells, and the repair may add one buffer
+for each new net. Each fill cell covers one or two sites, so the fill
+that the final stage places in the f sites left by cut fill is at most
+2 f cells. The nets to reroute are the g new nets, at most g nets of
+repair buffers, the e entering nets and the nets that fed the d removed
+gates, at most their i input pins.
+
+The cut cones of the two registers hold g = 13 gates entered by e = 18
+nets, ten of them cut at base gates. The edit removes d = 4 dead gates
+with i = 14 input pins and f = 46 fill cells (run P14). The sign-off
 configuration of the ECO holds the figures to the bounds below.
 
 ================================  =====================================  =====
 Figure                            Bound                                  Value
 ================================  =====================================  =====
 ``cells_moved``                   0                                      0
-``cells_added``                   2 g plus new fill for the cut fill     323
-``nets_rerouted``                 2 g + e                                178
+``cells_added``                   2 g + 2 f                              118
+``nets_rerouted``                 2 g + e + i                            58
 ================================  =====================================  =====
