@@ -15,8 +15,11 @@ if [ "${1:-}" = "--selftest" ]; then
   plusargs="+selftest"
 fi
 
+# FOURSTATE_DESIGN names another design.json, such as an ECO's patched copy,
+# whose source paths count from the project's root.
+design=${FOURSTATE_DESIGN:-$root/design.json}
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$root/design.json") || { echo "FOURSTATE FAIL cannot read design.json"; exit 1; }
+        "$design") || { echo "FOURSTATE FAIL cannot read $design"; exit 1; }
 
 cd "$root" || exit 1
 if ! iverilog -g2012 -o "$work/fourstate.vvp" -s tgen_fourstate_tb \
