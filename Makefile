@@ -519,10 +519,14 @@ $(VIEWS)/tgen.gds: $(FINAL)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Sign-off compares the committed views with the ones just built.
+# Sign-off compares the committed views with the ones just built. The views
+# in views/release_1.1/ were written by make views-commit of release 1.1.
+# views/ holds those of the current release, which ECO eco1 commits.
+RELEASE_VIEWS := views/release_1.1
+
 views-commit: $(addprefix $(VIEWS)/,$(VIEW_FILES))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(RELEASE_VIEWS)
+	cp $^ $(RELEASE_VIEWS)/
 
 # Each timing model against flat timing of the block at its corner
 COMPARE := PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl COMPARE_DB=$(FINAL)/6_final.odb \

@@ -458,9 +458,11 @@ The files are listed below.
      - the block's constraints of each mode, resolved on the final
        database
 
-The abstract, the models and the constraints are committed in ``views/``
-by ``make views-commit``, and each starts with a comment that names the
-make targets. Sign-off compares the committed files with the ones just
+The abstract, the models and the constraints of release 1.1 are
+committed in ``views/release_1.1/`` by ``make views-commit``. Those of
+release 1.2, built on the database of ECO ``eco1``, are committed in
+``views/`` by ``make eco1-views-commit``. Each file starts with a comment
+that names the make targets that wrote and committed it. Sign-off compares the committed files with the ones just
 built, and the Liberty figures may differ by 1% or 0.5 ps. Built twice from
 the P05 database, at 4 and at 2 threads, every view came out identical,
 the netlists included. That test was made on run P05, and no later record
@@ -476,7 +478,7 @@ builds of one commit in differently named empty folders then gave
 identical databases through the global route (run P11). Views rebuilt
 from a clean checkout of release 1.0 still need not equal the committed
 ones, and a release commits the views of its own build: those in
-``views/`` are run P12's, the build of release 1.1. Run P12's databases
+``views/release_1.1/`` are run P12's, the build of release 1.1. Run P12's databases
 equal run P11's, built from another checkout in another folder, through
 the placement, the synthesized netlist's source paths aside, and the
 detailed route of run T01 gave the same database in two folders (run

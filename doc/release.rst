@@ -44,8 +44,8 @@ release run is recorded in runs/release_1.0.rst.
 
 The views are written from the final database by ``make views``, each
 corner in an OpenSTA session of its own (Cowfish-TGEN integration notes,
-section 12). The files committed in ``views/`` are checked by sign-off's
-rebuilt check against the ones that each sign-off run builds.
+section 12). The files committed in ``views/release_1.1/`` are checked by
+sign-off's rebuilt check against the ones that each sign-off run builds.
 
 .. list-table::
    :header-rows: 1

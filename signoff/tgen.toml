@@ -60,13 +60,13 @@ reason = "every response is OKAY or SLVERR, whose low bit is 0 (Cowfish-TGEN int
 # Hand-off views
 # ===========================================================================
 [[rebuilt]]
-committed = "views/tgen.lef"
+committed = "views/release_1.1/tgen.lef"
 built     = "build/tgen/views/tgen.lef"
 
 [[rebuilt]]
-committed = "views/tgen_*.lib"
+committed = "views/release_1.1/tgen_*.lib"
 built     = "build/tgen/views/tgen_*.lib"
 
 [[rebuilt]]
-committed = "views/tgen_*.sdc"
+committed = "views/release_1.1/tgen_*.sdc"
 built     = "build/tgen/views/tgen_*.sdc"
