@@ -996,3 +996,5 @@ eco-edit-selftest: $(PLACE)/3_placed.odb
 
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)
+
+include eco/eco1.mk
