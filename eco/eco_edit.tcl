@@ -160,6 +160,50 @@ foreach register $eco_registers {
 }
 
 # ===========================================================================
+# Isolation of the entering nets
+# ===========================================================================
+
+# The new loads of each net that enters the cones hang on a buffer placed
+# at the net's driver, so that the base's own paths through that driver
+# see one small input in place of the new gates and their wires. Loaded
+# directly, a weak base gate of the LINK_ERR count's saturation logic lost
+# 100 ps on the count's other bits in a trial.
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+set isolation_cells {}
+foreach net [lsort -unique $entering] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+        continue
+    }
+    set new_pins {}
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+            lappend new_pins $iterm
+        }
+    }
+    if {![llength $new_pins]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $isolation_master [new_name buffer]]
+    set buffered_net [odb::dbNet_create $block [new_name net]]
+    foreach iterm $new_pins {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    if {$driver ne "NULL"} {
+        set box [[$driver getInst] getBBox]
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+    }
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend isolation_cells $buffer
+}
+puts "eco_edit: [llength $isolation_cells] entering nets isolated by a buffer at their driver"
+
+# ===========================================================================
 # Dead gates
 # ===========================================================================
 
@@ -306,8 +350,8 @@ repair_design -slew_margin 5 -cap_margin 5
 # ===========================================================================
 
 source eco/eco_paths.tcl
-set registers [lmap register $eco_registers {[find_inst [lindex $register 0]] getName}]
-set missed [register_paths repair {slow fast} $registers $stage_dir/reports/paths_repair.txt]
+lassign [cone_pins] registers through
+set missed [register_paths repair {slow fast} $registers $through $stage_dir/reports/paths_repair.txt]
 
 # The resizer's timing repair works on every violating endpoint of the
 # block, and with the rest held it only buffers nets that the edit
@@ -389,7 +433,7 @@ foreach register $registers {
 }
 puts "eco_edit: $sized new cells resized for the changed registers' setup"
 if {$sized} {
-    register_paths sized {slow fast} $registers $stage_dir/reports/paths_sized.txt
+    register_paths sized {slow fast} $registers $through $stage_dir/reports/paths_sized.txt
 }
 detailed_placement
 
@@ -507,7 +551,7 @@ if {[llength $guideless]} {
 # ===========================================================================
 
 estimate_parasitics -global_routing
-set missed [register_paths global_route {slow fast} $registers $stage_dir/reports/paths_global_route.txt]
+set missed [register_paths global_route {slow fast} $registers $through $stage_dir/reports/paths_global_route.txt]
 puts "eco_edit: [llength $added] cells added, [llength $removed] dead cells and [llength $fill_removed] fill cells removed,\
       0 resized, [llength $touched] nets touched, wires of $rerouted destroyed"
 if {$missed} {
