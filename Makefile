@@ -774,10 +774,15 @@ SIGNOFF_OUT := $(BUILD)/signoff/tgen
 SIGNOFF_FLAGS ?=
 
 # Every stage is rebuilt as its inputs require, then the sign-off command
-# runs beside the project's own scripts; both results are printed, and the
-# target fails if either fails.
+# runs beside the project's own scripts. ECO eco1 is then built on the base
+# as signed off, whose final database the sub-make holds (-o), and signed
+# off beside its own scripts. Every result is printed, and the target fails
+# if either sign-off or any script fails. The ECO is built after the base's
+# sign-off, not beside it, because both take ten cores and the sign-off's
+# tools run under time-outs. The recipe calls $(MAKE), so make -n runs it
+# whole, both sign-offs included.
 signoff: final views
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(BUILD)/signoff $(ECO1)/signoff
 	$(TIMER) -o $(BUILD)/signoff/signoff.time signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
 	status=0; \
@@ -785,6 +790,15 @@ signoff: final views
 	wait $$signoff_job || status=1; \
 	cat $(BUILD)/signoff/scripts.log; \
 	tail -n 60 $(BUILD)/signoff/signoff.log; \
+	echo "signoff: tgen $$([ $$status -eq 0 ] && echo passed || echo failed), building ECO eco1"; \
+	if $(TIMER) -o $(ECO1)/signoff/stages.time $(MAKE) --no-print-directory -o $(FINAL)/6_final.odb \
+	     -o $(BUILD)/synth/platform.tcl eco1 > $(ECO1)/signoff/stages.log 2>&1; then \
+	  $(MAKE) --no-print-directory signoff-eco1 || { status=1; echo "signoff: tgen_eco1 failed"; }; \
+	else \
+	  tail -n 40 $(ECO1)/signoff/stages.log; \
+	  echo "signoff: the stages of ECO eco1 failed, see $(ECO1)/signoff/stages.log; its sign-off and scripts did not run"; \
+	  status=1; \
+	fi; \
 	exit $$status
 
 signoff-scripts: skew-report skew-report-selftest clock-report clock-report-selftest \
