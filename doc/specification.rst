@@ -876,32 +876,40 @@ match stops the build. Buffers and inverter pairs are passed through,
 because drive belongs to the repair.
 
 The gates beyond the cuts are copied into the final database, and the
-register's data input is moved to the copy. Gates of the old cone that
-are left without a load are removed. No cell of the database moves or is
-resized. The new cells are placed near their loads with every other cell
-locked, and fill under a new cell is removed. Only the touched nets may
-be repaired. Setup of the changed registers is mended on their own new
-cells by size and Vt, because the resizer's timing repair works on every
-endpoint of the block. The edit is wrapped in an incremental global
-route, which gives every new net its guides.
+register's data input is moved to the copy. Each net that enters the
+copy is isolated by a buffer placed at its driver, so that the base's own
+paths through that driver see one small input in place of the new gates
+and their wires. Gates of the old cone that are left without a load are
+removed. No cell of the database moves or is resized. The new cells are
+placed near their loads with every other cell locked, and fill under a
+new cell is removed. Only the touched nets may be repaired. Setup of the
+changed registers is mended on their own new cells by size and Vt,
+because the resizer's timing repair works on every endpoint of the block.
+The edit is wrapped in an incremental global route, which gives every new
+net its guides. The paths into and out of the changed registers and
+through every driver that the ECO loads must meet the block's aims, +5 ps
+of setup among registers and +3 ps of hold, at global route and again on
+the extracted layout.
 
 The frozen check's figures are bounded from the cones. A cut cone of g
-gates entered by e nets adds g cells, and the repair may add one buffer
-for each new net. Each fill cell covers one or two sites, so the fill
-that the final stage places in the f sites left by cut fill is at most
-2 f cells. The nets to reroute are the g new nets, at most g nets of
-repair buffers, the e entering nets and the nets that fed the d removed
-gates, at most their i input pins.
+gates entered by e nets adds g gates and e isolation buffers, and the
+repair may add one buffer for each new gate. Each fill cell covers one or
+two sites, so the fill that the final stage places in the sites left by
+f cut fill cells is at most 2 f cells. The nets to reroute are the g + e
+new nets, at most g nets of repair buffers, the e entering nets, the nets
+that fed the d removed gates (at most their i input pins) and the r
+routed nets that the incremental route moves beside the new wires.
 
 The cut cones of the two registers hold g = 13 gates entered by e = 18
 nets, ten of them cut at base gates. The edit removes d = 4 dead gates
-with i = 14 input pins and f = 46 fill cells (run P14). The sign-off
-configuration of the ECO holds the figures to the bounds below.
+with i = 14 input pins and f = 98 fill cells, and the route moved r = 25
+routed nets (run P14). The sign-off configuration of the ECO holds the
+figures to the bounds below.
 
 ================================  =====================================  =====
 Figure                            Bound                                  Value
 ================================  =====================================  =====
 ``cells_moved``                   0                                      0
-``cells_added``                   2 g + 2 f                              118
-``nets_rerouted``                 2 g + e + i                            58
+``cells_added``                   2 g + e + 2 f                          240
+``nets_rerouted``                 2 g + 2 e + i + r                      101
 ================================  =====================================  =====
