@@ -217,7 +217,9 @@ must be zero.
 
 Software that reads ``LINK_ERR`` and then writes it to clear it loses no
 drop from release 1.2 on. A record dropped in the clock of the write is
-counted after the clear, so the counter reads 1 after such a write.
+counted after the clear, so the counter reads 1 after such a write. That
+clock is the fourth ``clk_core`` clock before the one whose ``clk_cfg``
+edge first shows ``axi_bvalid`` (Cowfish-TGEN interface, section 7.3).
 Release 1.1 did not count that record. Driver code that must run on both
 can tell them apart by the revision in bits 7:0 of ``ID`` (0x00 for
 release 1.1, 0x01 for release 1.2), and needs no other change, because
@@ -482,9 +484,18 @@ ones, and a release commits the views of its own build: those in
 equal run P11's, built from another checkout in another folder, through
 the placement, the synthesized netlist's source paths aside, and the
 detailed route of run T01 gave the same database in two folders (run
-records P12, section 4, and T01, section 8); no second build of release
-1.1 has been compared with P12 from the tree on. The netlists and the SPEF are not
-committed.
+records P12, section 4, and T01, section 8). Runs P13 and P14, two more
+builds of release 1.1 from empty folders, equal P12 at every stage, the
+time stamps of the SPEF and GDS and the netlist's source paths aside
+(run records P13 and P14). The views in ``views/`` are those of run P14's
+ECO, whose ports, pins and outline are frozen. Their ``clk_core`` arcs
+are within 0.1 ps of release 1.1's. Their ``clk_cfg`` arcs moved by up to
+6.8 ps at SS and 3.4 ps at FF, because the ``clk_cfg`` port delays count
+from the register nearest the mean clock arrival, which is
+``u_axi_slave.axi_rdata[0]`` after the ECO and ``u_axi_slave.w_data[11]``
+before it. A top built against release 1.1's views must be timed again
+with release 1.2's.
+The netlists and the SPEF are not committed.
 
 The two corners of the views are those of sign-off, given in the table
 below.

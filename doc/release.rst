@@ -9,10 +9,14 @@ Cowfish-TGEN release note
 1 Release
 =========
 
-Release 1.1 of ``tgen`` is the routed block with its hand-off views. Its
-status, the figures of the run that made it and how to rebuild it are in
-the project's README. This note lists what the release delivers, its
-known limits (section 3) and what changed since release 1.0 (section 4).
+``tgen`` is delivered as a routed block with its hand-off views. The
+status of each release, the figures of the run that made it and how to
+rebuild it are in the project's README. This note lists what the
+releases deliver, their known limits (section 3) and what changed in
+releases 1.1 (section 4) and 1.2 (section 5).
+
+1.1 Release 1.1
+---------------
 
 The release's database is run P12: a clean checkout of commit cb5c8cd
 built from an empty folder by ``make signoff THREADS=10 SIGNOFF_CORES=10
@@ -39,13 +43,37 @@ checkout of commit 8d72464 built in a folder of its own up to the detailed
 route, with its stages from the ECO on redone at commit 5230eab; its
 release run is recorded in runs/release_1.0.rst.
 
+1.2 Release 1.2
+---------------
+
+Release 1.2 is release 1.1's routed block with one functional change,
+made as the ECO ``eco1`` on release 1.1's final database (section 5). A
+record dropped in the clock of a ``LINK_ERR`` write is counted after the
+clear, and ``ID`` reads 0x54470101 (Cowfish-TGEN interface, sections
+7.1 and 7.3). The RTL in rtl/ stays release 1.1's, and the change is a
+patch under eco/eco1/ that the build applies to a copy.
+
+Its database is run P14: release 1.1 rebuilt from an empty folder, equal
+to P12 and P13 in every stage, and the ECO's stages built on it. The
+record run, ``make signoff THREADS=10 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 00e6837, redid no
+stage and ended SIGNOFF PASS for both configurations, with every project
+script of both passing (run record P14). Release 1.2's views are
+committed in ``views/``, and release 1.1's in ``views/release_1.1/``.
+
+The release commit of release 1.2 and its release run are recorded in
+runs/release_1.2.rst.
+
 2 Views
 =======
 
 The views are written from the final database by ``make views``, each
 corner in an OpenSTA session of its own (Cowfish-TGEN integration notes,
-section 12). The files committed in ``views/release_1.1/`` are checked by
-sign-off's rebuilt check against the ones that each sign-off run builds.
+section 12). The files of release 1.2, committed in ``views/`` by ``make
+eco1-views-commit``, are written by the same sessions from the ECO's
+final database. Those of release 1.1 stay in ``views/release_1.1/``.
+Sign-off's rebuilt check compares each set with the files that its
+configuration's run builds.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +304,30 @@ change answers a miss or a weakness that a run record describes.
   record P12, section 3).
 * The SLVT check counts logic cells only, with fillers, decaps, taps and
   tie cells left out and the memories apart.
+
+5 Changes in release 1.2
+========================
+
+Release 1.2 changes the block's function and leaves the flow of the base
+as release 1.1 has it. The ECO adds its own stages, which run on an
+existing base folder (``make eco1``) and are signed off under
+signoff/tgen_eco1.toml (Cowfish-TGEN specification, section 8).
+
+* The changed registers are found by proof. Yosys proves every other
+  signal of the two RTL versions equal, and only
+  ``u_intake.link_err_count[0]`` and ``u_axi_slave.axi_rdata[0]`` change.
+* Only logic that the final database lacks is added. The cones are cut
+  at nets that the base already drives, found by structure and by
+  signature, and each cut is proved equal by z3. The ECO adds 13 gates.
+* Each net that enters the new logic gets a buffer at its driver, so that
+  the base's paths through that driver keep their timing (run record P14,
+  section 3).
+* No base cell moves or is resized. Setup of the changed registers is
+  mended on their own new cells, and every touched net is routed by the
+  incremental route with all other wires held.
+* The paths into and out of the changed registers and through every
+  loaded driver are timed on the extracted layout and must meet the
+  block's aims.
+* The ``clk_cfg`` arcs of the timing models move by up to 6.8 ps at SS,
+  because the register that their port delays count from changed
+  (Cowfish-TGEN integration notes, section 12).

@@ -195,6 +195,17 @@ set, one a clock spread over all channels, and reads ``LINK_ERR`` at random
 meanwhile. It must read exactly 0xFFFF afterwards, stay at 0xFFFF after 5
 more drops, read 0 after a clear and 3 after 3 more drops.
 
+Release 1.2's testbench, applied with its patch of eco/eco1/, clears
+``LINK_ERR`` in 14 trials with a drop in clocks around the write. The
+interface fixes the write's clock at four ``clk_core`` clocks before the
+clock whose ``clk_cfg`` edge first shows ``axi_bvalid``, and two clocks
+after its later handshake when the port is free (section 7.3). Each trial
+checks the handshake against the response and reads 1 after a drop in
+the write's clock or later, and 0 after an earlier one. A clear of
+0xFFFF between two drops must read 2, and ``ID`` must read 0x54470101. On
+release 1.1's RTL the drop in the write's clock reads 0, and the run
+fails.
+
 3.4 Test mode
 -------------
 

@@ -69,18 +69,16 @@ P13's folder: the changed registers, their cones and the placement of the
 new cells in release 1.1's final database (runs/E04_eco1_edit.rst). It
 has no row below, since nothing of it is routed.
 
+Run E04 is superseded by run P14, whose edit cuts the cones at the nets
+that the base already drives and gives the new nets their guides.
+
 Run P14 builds release 1.1's base from an empty folder
-(``/var/cache/tgen-p14``) for release 1.2, with ``make signoff THREADS=10
-SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-0b60ebe, started at 14:50 UTC on 2026-12-28 before the ECO's targets
-existed. It ended at 16:10 UTC after its global route (no overflow),
-when the detailed route refused to start with 27.5 of its 36 GB
-available, because run E04's incremental route held 20 GB beside it; the
-session could not have held the rest of the build. Its floorplan,
-placement, clock tree and global route databases have the MD5 of run
-P13's, and its synthesized netlist differs in its source paths. They stay
-in its folder, so that the build can go on from the detailed route. It has
-no row below yet.
+(``/var/cache/tgen-p14``), equal to P13's in every stage, and release
+1.2's ECO ``eco1`` on it: 13 gates and 18 isolation buffers added, 4
+dead gates removed, 56 nets routed incrementally with every other wire
+held, and the changed registers' paths met on the extracted layout. Its
+record run signs off both configurations (runs/P14_eco1.rst). The row
+below is the ECO's.
 
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================
 Run   Commit   Stage         WNS     TNS       Hold   Overflow  DRC  Area      Record
@@ -102,4 +100,5 @@ P11   97dc832  final layout  +4.1    0         +6.4   0         0    n/a       P
 T01   41cd8cc  sign-off      +3.7    0         +3.3   0         0    18,041    T01_clock_tree.rst
 P12   cb5c8cd  sign-off      +4.2    0         +3.1   0         0    18,055    P12_closure.rst
 P13   af565b1  sign-off      +4.2    0         +3.1   0         0    18,055    P13_rebuild.rst
+P14   00e6837  sign-off      +4.2    0         +3.1   0         0    18,057    P14_eco1.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

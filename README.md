@@ -29,25 +29,38 @@ and only their whole-file checksums, time stamps included, were kept. Release 1.
 P10) is the release before. The RTL is frozen (runs/rtl_freeze.rst) and
 unchanged since release 1.0.
 
-**Release 1.2** is in progress and not signed off. It changes two things
-at the ports: a record dropped in the clock of a `LINK_ERR` write is
-counted, and `ID` reads 0x54470101, whose low byte is the revision
-(Cowfish-TGEN interface, sections 7.1 and 7.3). It is built as the
-functional ECO `eco1` on release 1.1's final database, with every placed
-cell kept (Cowfish-TGEN specification, section 8). What stands: the
-patch of the RTL, model and testbench under eco/eco1/, which
-`make eco1-source` applies to a copy in the build folder and whose lock,
-design and bench checks pass in CI under signoff/tgen_eco1.toml; the
-synthesis of the copy; the proof of the changed registers; and the edit
-of the final database up to the placement of the new cells, tried once on
-run P13's database (runs/E04_eco1_edit.rst). Open: the repair and
-incremental route of the touched nets (a first route left the new nets
-without wires, because the edit gives them no global-route guides), fill, the ECO's reports, SPEF,
-GDS and views, the `make signoff` target that runs the ECO, the ECO's
-sign-off and record, and run P14, a build of the base from an empty folder
-that ended after its global route (runs/runs.rst). Nothing of
-signoff/tgen_eco1.toml beyond lock, design and bench has been run, and
-views/ still holds release 1.1's views.
+**Release 1.2** changes two things at the ports: a record dropped in
+the clock of a `LINK_ERR` write is counted, and `ID` reads 0x54470101,
+whose low byte is the revision (Cowfish-TGEN interface, sections 7.1 and
+7.3). It is built as the functional ECO `eco1` on release 1.1's final
+database, with no base cell moved or resized (Cowfish-TGEN
+specification, section 8). The patch of the RTL, model and testbench is
+under eco/eco1/, and rtl/ stays release 1.1's. The ECO adds 13 gates
+and 18 isolation buffers and removes 4 dead gates (runs/P14_eco1.rst).
+Its database is run P14, release 1.1 rebuilt from an empty folder
+(equal to P13 in every stage) with the ECO's stages built on it. The
+record run, `make signoff THREADS=10 SIGNOFF_CORES=10
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 00e6837, redid no
+stage and ended SIGNOFF PASS for both configurations, tgen (29 passed, 5
+not applicable) and tgen_eco1 (30 passed, 4 not applicable), with every
+project script of both passing (runs/P14_eco1.rst). Release 1.2's views
+are in views/, release 1.1's in views/release_1.1/. Its release run and
+tag are given in runs/runs.rst and, once made, runs/release_1.2.rst.
+
+The table below gives release 1.2's figures where they differ from
+release 1.1's or belong to the ECO alone, from the record run of P14.
+
+| Figure | Release 1.2 (tgen_eco1) | Release 1.1 (tgen) | Run |
+|---|---|---|---|
+| Setup, worst, SS / TT / FF | +4.2 / +5.0 / +4.4 ps | +4.2 / +5.0 / +4.4 ps | P14, 00e6837 |
+| Hold, worst, SS / TT / FF | +3.1 / +11.8 / +6.4 ps | +3.1 / +11.8 / +6.4 ps | P14, 00e6837 |
+| Changed registers' paths, extracted | setup +100.8 ps, hold +19.3 ps at least; through loaded drivers +46.0 and +16.4 ps | n/a | P14, 00e6837 |
+| Frozen figures | 0 moved, 31 added (bound 240), 4 removed, 0 resized, 84 nets rerouted (bound 101) | n/a | P14, 00e6837 |
+| Placed cells, cell area | 123,433, 18,057.4 um2 (57.67%) | 123,406, 18,055.5 um2 (57.66%) | P14, 00e6837 |
+| Cells after synthesis | 117,203 (patched copy) | 119,063 | P14, 00e6837 |
+| Power at TT, static IR drop | 93.28 mW, 1.42% | 93.28 mW, 1.42% | P14, 00e6837 |
+| clk_core insertion and skew, SS | 327.4 ps, 52.6 ps | 327.4 ps, 52.5 ps | P14, 00e6837 |
+| clk_cfg arcs of the timing models | up to 6.8 ps (SS) from release 1.1's | n/a | P14, 00e6837 |
 
 Release 1.1 changes the flow from the placement on (Cowfish-TGEN
 release note, section 4): builds repeat, the clock tree's balance aims at
@@ -94,8 +107,8 @@ stitching into 16 chains, placement with the lane output cells fixed at
 their pins, the clock tree with its trunk, gate taps, lane-group subtrees
 and memory branches, post-tree repair, repair on the global routes, global and detailed routing, the ECO stage with hold
 repair timed as sign-off times it and forwarded-clock matching on the
-extracted layout, fill, GDS, the hand-off views (committed in views/ from
-run P12 and checked by sign-off's rebuilt check), the integration notes
+extracted layout, fill, GDS, the hand-off views (committed in
+views/release_1.1/ from run P12 and checked by sign-off's rebuilt check), the integration notes
 and release note with run P12's figures (doc/integration.rst,
 doc/release.rst), the pictures, and the project's own scripts (skew
 report, clock report, scan shift simulation, SLVT share, four-state
@@ -128,8 +141,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs eighteen checks as the steps of one make, each as soon as its
-inputs stand. Three of them serve ECO `eco1`. One applies its patch to a
+It runs twenty checks as the steps of one make, each as soon as its
+inputs stand. Five of them serve ECO `eco1`. One applies its patch to a
 copy and runs sign-off's lock, design and bench checks on it under
 signoff/tgen_eco1.toml. The self-test of the register proof
 (`eco-registers-selftest`) proves the patch, and a copy with a further
@@ -138,8 +151,15 @@ on the whole block, and requires each to list exactly the registers
 given there.
 The self-test of the edit (`eco-edit-selftest`) runs it on the placed
 database with two cones files that it writes, one on a register of the
-database, which must pass, and one on a register that is absent, which
-must stop the edit. Sign-off's function checks (lock, design, bench, coverage,
+database, which must be found and moved, and one on a register that is
+absent, which must stop the edit. The self-test of the cone cut
+(`eco-cones-selftest`) gives it a patched netlist whose changed gate has
+a base twin with the same inputs and another function (eco/selftest/),
+requires that gate to be copied and the unchanged cone to be cut, and
+requires a copy of the script that ignores cell functions to be stopped
+by the z3 proof of its cut. The self-test of the frozen exceptions
+(`eco-except-selftest`) requires the check of the list to pass on a
+current list and to fail once the edit removes a cell that it lacks. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
 of the floorplan, scan chain, SLVT, mutant equivalence, route memory,
 estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check and the
@@ -234,14 +254,24 @@ build/), their `-selftest` twins, `stage-times`,
 `clean-backend`. `PENDING_EDGES=N` on the make command line synthesizes
 another size for trials.
 
-The stages of ECO `eco1` written so far run on an existing base folder
-and write under build/tgen_eco1/: `make eco1-source` (the patched copy),
-`eco1-synth` (its synthesis by the base configuration) and `eco1-edit`
-(the changed registers, their cones and the edited database with the new
-cells placed), and `eco1-route` (the flow's incremental route on the
-edited database, which does not pass yet). Give them `THREADS=10` as well.
-The self-tests `eco-registers-selftest` and `eco-edit-selftest` (the
-second on the placed database) check the proof and the edit scripts.
+The stages of ECO `eco1` run on an existing base folder and write under
+build/tgen_eco1/: `make eco1-source` (the patched copy), `eco1-synth`
+(its synthesis by the base configuration), `eco1-edit` (the changed
+registers by proof, their cones cut at nets that the base already
+drives, and the edited database with the new cells placed, the touched
+nets repaired and their guides made), and `eco1-route` (the flow's
+incremental route of the touched nets). `make eco1` builds every stage
+after them: fill and the final files, the reports of both modes at SS,
+TT and FF, the timing of the changed registers' paths on the extracted
+layout, the GDS, the views and a picture with the new cells ringed
+(build/tgen_eco1/final/tgen_eco1_cells.png). Give them `THREADS=10` as
+well. `make eco1-except` writes the frozen exceptions of
+signoff/tgen_eco1.toml from the edit's list of removed cells, and `make
+eco1-views-commit` copies the ECO's views to views/. `make signoff-eco1`
+runs signoff/tgen_eco1.toml beside `eco1-signoff-scripts` (skew and
+clock reports, scan shift, four-state and SLVT checks, Liberty comparison
+and views alone, on the ECO's files) on existing builds, and `make
+signoff` runs the ECO's stages and sign-off beside the base's.
 
 ## Tools
 
@@ -262,8 +292,10 @@ registry serves them.
 | tb/ | reference model, self-checking testbench and scan shift bench |
 | constraints/ | SDC of the modes `func` and `shift` |
 | flow/ | ORFS synthesis settings and the Tcl stages after it |
+| eco/ | functional ECO scripts, make rules, patches and self-test netlists |
 | scripts/ | the project's own checks and reports |
 | tests/cases/ | inputs that the project's checks are shown failing on |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations, locked limits and open items |
+| views/ | hand-off views of release 1.2, and of release 1.1 in views/release_1.1/ |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records, layout picture and report excerpts |
