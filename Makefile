@@ -773,42 +773,39 @@ SIGNOFF_OUT := $(BUILD)/signoff/tgen
 # Options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Every stage is rebuilt as its inputs require. The base's sign-off then
-# runs beside its own scripts, and at the same time ECO eco1 is built on
-# the base's final database, which its sub-make holds (-o), and signed off
-# beside its own scripts. The ECO's sign-off takes the cores that the
-# base's leaves free (ECO1_SIGNOFF_CORES), so that together they use the
-# machine's 15 without oversubscribing it. Every result is printed, and
-# the target fails if either sign-off or any script of either fails.
-# make -n runs this recipe, since it calls $(MAKE).
-ECO1_SIGNOFF_CORES ?= 5
-
+# Every stage of the base is rebuilt as its inputs require, and then every
+# stage of ECO eco1 on the base's final database, which the sub-make holds
+# (-o). The base's sign-off then runs beside its own scripts, and the
+# ECO's sign-off and scripts follow once it has ended: the two sign-offs
+# side by side, each with its own tools, ran the machine out of memory in
+# the release run of P14, and the ECO's route needs 24 GB free. Every
+# result is printed, and the target fails if either sign-off or any
+# script of either fails. make -n runs this recipe, since it calls
+# $(MAKE).
 signoff: final views
 	@mkdir -p $(BUILD)/signoff $(ECO1)/signoff
+	@stages=0; \
+	$(TIMER) -o $(ECO1)/signoff/stages.time $(MAKE) --no-print-directory -o $(FINAL)/6_final.odb \
+	  -o $(BUILD)/synth/platform.tcl eco1 > $(ECO1)/signoff/stages.log 2>&1 || stages=1; \
+	grep -E '^[a-z_0-9]+: ' $(ECO1)/signoff/stages.log || true; \
 	$(TIMER) -o $(BUILD)/signoff/signoff.time signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT) > $(BUILD)/signoff/signoff.log 2>&1 & signoff_job=$$!; \
-	{ if $(TIMER) -o $(ECO1)/signoff/stages.time $(MAKE) --no-print-directory -o $(FINAL)/6_final.odb \
-	       -o $(BUILD)/synth/platform.tcl eco1 > $(ECO1)/signoff/stages.log 2>&1; then \
-	    $(MAKE) --no-print-directory signoff-eco1 SIGNOFF_CORES=$(ECO1_SIGNOFF_CORES) > $(ECO1)/signoff/target.log 2>&1; \
-	  else \
-	    exit 3; \
-	  fi; } & eco1_job=$$!; \
 	status=0; \
 	$(TIMER) -o $(BUILD)/signoff/scripts.time $(MAKE) --no-print-directory -k signoff-scripts > $(BUILD)/signoff/scripts.log 2>&1 || status=1; \
 	wait $$signoff_job || status=1; \
-	eco1_status=0; wait $$eco1_job || eco1_status=$$?; \
 	cat $(BUILD)/signoff/scripts.log; \
 	tail -n 60 $(BUILD)/signoff/signoff.log; \
 	echo "signoff: tgen $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-	if [ $$eco1_status -eq 3 ]; then \
+	if [ $$stages -eq 0 ]; then \
+	  if $(MAKE) --no-print-directory signoff-eco1; then \
+	    echo "signoff: tgen_eco1 passed"; \
+	  else \
+	    status=1; echo "signoff: tgen_eco1 failed"; \
+	  fi; \
+	else \
 	  tail -n 40 $(ECO1)/signoff/stages.log; \
 	  echo "signoff: the stages of ECO eco1 failed, see $(ECO1)/signoff/stages.log; its sign-off and scripts did not run"; \
 	  status=1; \
-	else \
-	  grep -E '^[a-z_0-9]+: ' $(ECO1)/signoff/stages.log || true; \
-	  cat $(ECO1)/signoff/target.log; \
-	  [ $$eco1_status -eq 0 ] || { status=1; echo "signoff: tgen_eco1 failed"; }; \
-	  [ $$eco1_status -ne 0 ] || echo "signoff: tgen_eco1 passed"; \
 	fi; \
 	exit $$status
 

@@ -61,8 +61,8 @@ stage and ended SIGNOFF PASS for both configurations, with every project
 script of both passing (run record P14). Release 1.2's views are
 committed in ``views/``, and release 1.1's in ``views/release_1.1/``.
 
-The release commit of release 1.2 and its release run are recorded in
-runs/release_1.2.rst.
+Release 1.2 has no passing release run yet and is not tagged. Its
+first release run is recorded in runs/release_1.2.rst.
 
 2 Views
 =======

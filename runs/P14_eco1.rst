@@ -23,7 +23,9 @@ SIGNOFF_FLAGS=--record`` on a clean checkout of commit 00e6837, with
 build/ linked to P14's folder. Its log starts with the sign-off command
 and shows no stage of the base run again, and its ECO stage log is
 empty, so it redid no stage of either. The base's sign-off ran on ten
-cores and the ECO's beside it on the five left.
+cores and the ECO's beside it on the five left. That arrangement later
+ran out of memory in the release run, and the target now runs the two
+sign-offs one after the other (runs/release_1.2.rst).
 
 A first record run, of commit 325efbd, was stopped after 18 minutes, and
 the stop of its ECO sign-off took the base's with it. That ECO sign-off

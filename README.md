@@ -44,8 +44,11 @@ SIGNOFF_FLAGS=--record` on a clean checkout of commit 00e6837, redid no
 stage and ended SIGNOFF PASS for both configurations, tgen (29 passed, 5
 not applicable) and tgen_eco1 (30 passed, 4 not applicable), with every
 project script of both passing (runs/P14_eco1.rst). Release 1.2's views
-are in views/, release 1.1's in views/release_1.1/. Its release run and
-tag are given in runs/runs.rst and, once made, runs/release_1.2.rst.
+are in views/, release 1.1's in views/release_1.1/. Release 1.2 is
+not tagged. Its first release run ran both sign-offs side by side and
+lost the ECO's to the out-of-memory killer after ten checks had passed
+(runs/release_1.2.rst). `make signoff` now runs them one after the
+other, and signoff/pending holds a row for the missing release run.
 
 The table below gives release 1.2's figures where they differ from
 release 1.1's or belong to the ECO alone, from the record run of P14.
@@ -271,7 +274,7 @@ eco1-views-commit` copies the ECO's views to views/. `make signoff-eco1`
 runs signoff/tgen_eco1.toml beside `eco1-signoff-scripts` (skew and
 clock reports, scan shift, four-state and SLVT checks, Liberty comparison
 and views alone, on the ECO's files) on existing builds, and `make
-signoff` runs the ECO's stages and sign-off beside the base's.
+signoff` builds the ECO's stages after the base's and signs the ECO off after the base.
 
 ## Tools
 
