@@ -908,7 +908,16 @@ eco-cones-selftest: $(BUILD)/synth/platform.tcl
 	  echo "eco-cones-selftest: the matcher without cell functions passed, a failure was expected"; exit 1; \
 	fi
 	grep 'whose function differs' $(ECO1_SELFTEST)/no_function.log
-	@echo "eco-cones-selftest: the changed gate was copied, and the matcher without cell functions was stopped"
+	$(PYTHON_EXE) eco/eco_cones.py $(subst cones_registers,cones_aliases,$(ECO1_CASE)) $(ECO1_LEFS) $(ECO1_LIBS) \
+	  > $(ECO1_SELFTEST)/aliases.json 2> $(ECO1_SELFTEST)/aliases.log
+	grep -qx 'eco_cones: core_changed is another name of changed' $(ECO1_SELFTEST)/aliases.log
+	grep -qx 'eco_cones: u_block.kept is another name of kept' $(ECO1_SELFTEST)/aliases.log
+	@if $(PYTHON_EXE) eco/eco_cones.py $(subst cones_registers,cones_unknown,$(ECO1_CASE)) $(ECO1_LEFS) $(ECO1_LIBS) \
+	    > $(ECO1_SELFTEST)/unknown.json 2> $(ECO1_SELFTEST)/unknown.log; then \
+	  echo "eco-cones-selftest: a listed name with no register passed, a failure was expected"; exit 1; \
+	fi
+	grep 'no register other' $(ECO1_SELFTEST)/unknown.log
+	@echo "eco-cones-selftest: the changed gate was copied, the matcher without cell functions was stopped, aliases were taken and an unknown name was stopped"
 
 # The cones copied into release 1.1's final database, dead gates removed and
 # the new cells placed with every other cell locked
@@ -957,7 +966,7 @@ $(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ECO1)/edit/1_edit.odb
 ECO_CASES              := tests/cases/eco
 ECO_REGISTERS_SELFTEST := $(BUILD)/check/eco_registers
 
-# The proof of eco1's patch must list exactly its two registers, and with a
+# The proof of eco1's patch must list exactly its changed registers, and with a
 # patch on top that also changes u_intake.credit_drop_q, that register
 # beside them. Each register is also listed under the names of the ports
 # and block inputs that it feeds. The two proofs of the whole block run side
@@ -980,7 +989,7 @@ eco-registers-selftest:
 	  diff $(ECO_CASES)/$${case}_registers.txt $(ECO_REGISTERS_SELFTEST)/$$case/registers/registers.txt \
 	    || { echo "eco-registers-selftest: $$case does not list exactly the registers of $(ECO_CASES)/$${case}_registers.txt"; exit 1; }; \
 	done
-	@echo "eco-registers-selftest: eco1 lists its two registers and the patch on top adds u_intake.credit_drop_q beside them, as it must"
+	@echo "eco-registers-selftest: eco1 lists its changed registers and the patch on top adds u_intake.credit_drop_q beside them, as it must"
 
 ECO_EDIT_SELFTEST := $(BUILD)/check/eco_edit
 

@@ -211,19 +211,24 @@ end of the reset. The sequencer then holds a credit count per channel,
 sends a record only to a channel for which it holds a credit, and adds one
 for each pulse. The block returns a credit when a record leaves the
 channel's FIFO, or at once for a record dropped for a nonzero reserved
-field. A record sent without a credit is dropped and counted in
+field. A record sent to a full FIFO is dropped and counted in
 ``LINK_ERR``, and its credit is not returned. Bits 127:92 of every record
 must be zero.
 
-Software that reads ``LINK_ERR`` and then writes it to clear it loses no
-drop from release 1.2 on. A record dropped in the clock of the write is
-counted after the clear, so the counter reads 1 after such a write. That
-clock is the fourth ``clk_core`` clock before the one whose ``clk_cfg``
-edge first shows ``axi_bvalid`` (Cowfish-TGEN interface, section 7.3).
-Release 1.1 did not count that record. Driver code that must run on both
-can tell them apart by the revision in bits 7:0 of ``ID`` (0x00 for
-release 1.1, 0x01 for release 1.2), and needs no other change, because
-the register map and every other behaviour are the same.
+A write to ``LINK_ERR`` clears the drops counted before its clock, so
+software that reads and then clears ``LINK_ERR`` misses the drops between
+the read and the write. The clock of the write is the fourth ``clk_core``
+clock before the one whose ``clk_cfg`` edge first shows ``axi_bvalid``
+(Cowfish-TGEN interface, section 7.3). Release 1.2 counts the drop of the
+write's own clock, which release 1.1 lost.
+
+In release 1.2 ``ACTIVE`` also shows a channel while its record waits in
+the FIFO or is read from it. In release 1.1 a record that waited for its
+FIFO read behind other channels of its half (up to 15 clocks) was not
+shown, so software that polls ``ACTIVE`` for idle channels must allow for
+that gap on release 1.1. Driver code that must run on both releases can
+tell them apart by the revision in bits 7:0 of ``ID`` (0x00 for release
+1.1, 0x01 for release 1.2). The register map is the same.
 
 7 Sync and reload
 =================

@@ -279,8 +279,10 @@ train has ended is armed by clock a+12, when the FIFO half has no other
 read waiting. Its first pulse is then placed exactly if its rise lies in a
 clock whose count is reached in clock a+12 or later.
 
-Records for different channels are independent. A FIFO write and a FIFO
-read of the same channel in the same clock both take effect.
+Records for different channels are independent, except that the 16
+channels of a FIFO half share its read arbiter, one read a clock, so a
+record can wait up to 15 clocks for its read. A FIFO write and a FIFO read
+of the same channel in the same clock both take effect.
 
 5 Pulse trains
 ==============
@@ -342,8 +344,8 @@ ahead of the count.
 5.4 Rate limits
 ---------------
 
-A train places every edge exactly (no late edge) when the limits below
-hold. They are verified by the testbench for the delivered value of
+A channel places every edge of its records and trains exactly (no late
+edge) when the limits below hold. They are verified by the testbench for the delivered value of
 ``PENDING_EDGES``.
 
 .. list-table::
@@ -359,12 +361,21 @@ hold. They are verified by the testbench for the delivered value of
      - 16 ticks, with at least 8 ticks from each fall to the next rise
    * - first train pulse after the record's acceptance
      - at least 24 clocks (192 ticks)
+   * - a record's first rise after the rise of the pulse before it
+     - at least 4 clocks (32 ticks), with the low time of the period rows
+   * - the same, while other channels of its FIFO half wait for a read
+     - one clock more for each, at most 19 clocks (152 ticks)
    * - shortest segment (``repeat`` x ``period``) that can follow another
      - 4 clocks (32 ticks)
    * - segments of exactly 4 clocks, configuration accesses to the bank
      - at most one during the train
    * - segments of 8 clocks or longer, configuration accesses to the bank
      - any number
+
+A channel's head register is refilled only after the record in it is
+armed, so a channel arms at most one record every 4 clocks, and a read
+that waits behind the other 15 channels of its FIFO half adds up to 15
+clocks (section 4.4).
 
 A descriptor bank serves its four channels in turn, one slot per clock, so
 each channel can start a descriptor fetch every fourth clock. A channel
@@ -380,8 +391,8 @@ once.
 ----------------------------------
 
 With ``PENDING_EDGES`` = 2 a channel holds one pulse ready for placement.
-The next pulse of a train takes its place in the clock in which the fall
-of the pulse before it is placed, so a rise is never placed in the same
+The next pulse, of the train or of the next record, takes its place in
+the clock in which the fall of the pulse before it is placed, so a rise is never placed in the same
 clock as the fall before it. This hold, added to the placement rule of
 section 6.2, fixes the output of a train that runs faster than the limits
 of section 5.4 allow, provided that:
@@ -389,8 +400,8 @@ of section 5.4 allow, provided that:
 * every period of the train is from 8 to 31 ticks and every width is under
   32 ticks,
 * its edges are well formed (section 5.3),
-* the record's own pulse keeps the limits of section 5.4 from the pulse
-  before it, and the train keeps every limit there but the shortest period
+* the record's own pulse keeps the record rows of section 5.4 from the
+  pulse before it, and the train keeps every limit there but the shortest period
   and the low time.
 
 A rise that is due in the clock in which the fall before it is placed is
@@ -465,7 +476,9 @@ previous word if there is none.
 
 An edge that is late, or that is moved up to the previous edge's bit, sets
 the channel's late flag. With well-formed input inside the rate limits no
-edge is late. With ``PENDING_EDGES`` = 2, section 5.5 adds a hold to this
+edge is late. Beyond those limits an edge can reach the pending-edge queue
+after it is due, and it is then placed late in the clock in which it
+arrives. With ``PENDING_EDGES`` = 2, section 5.5 adds a hold to this
 rule for trains beyond the period limit. With overlapping pulses the
 output still changes only at edges, in generation order, so the level
 after the last edge is always right.
@@ -532,8 +545,9 @@ addresses below. Bits not listed read as zero and are ignored on write.
 A descriptor's address is 0x4000 + 512 x channel + 8 x index + 4 x word.
 Word 0 holds descriptor bits 31:0 and word 1 bits 63:32.
 
-Every other address answers SLVERR. A read of it returns zero, and a write
-to it changes nothing.
+A write to ``ID`` or ``ACTIVE`` answers OKAY and changes nothing. Every
+other address answers SLVERR. A read of it returns zero, and a write to it
+changes nothing.
 
 Bits 31:8 of ``ID`` identify the block and are the same in every release.
 Bits 7:0 hold the revision, which software can read to tell the releases
@@ -547,11 +561,13 @@ apart.
      - Difference
    * - 1.1
      - 0x54470100
-     - a record dropped in the clock of a ``LINK_ERR`` write is not counted
+     - a record dropped in the clock of a ``LINK_ERR`` write is not
+       counted, and ``ACTIVE`` does not show a record that waits in its
+       channel's FIFO or is read from it
    * - 1.2
      - 0x54470101
-     - that record is counted (section 7.3); the clock of the write is
-       the same in both releases
+     - that record is counted (section 7.3), the clock of the write being
+       the same in both releases, and ``ACTIVE`` shows such a record
 
 7.2 Descriptor window
 ---------------------
@@ -575,11 +591,13 @@ are accepted independently, in either order. When a complete write and a
 read are waiting in the same clock, the write goes first. A response is
 held until the master takes it.
 
-``LATE`` and ``LINK_ERR`` are read as they stand in the ``clk_core``
-clock in which the read is performed. ``ACTIVE`` is read as it stood two
-``clk_core`` clocks earlier, because the channel states pass two register
-stages on their way to the port. A late flag that is set
-in the same clock as a write clears it stays set. A record dropped in the
+``LINK_ERR`` is read as it stands in the ``clk_core`` clock in which the
+read is performed. ``ACTIVE`` is read as it stood two ``clk_core`` clocks
+earlier, because the channel states pass two register stages on their way
+to the port. A read of ``LATE`` sees the late edges in the words of clocks
+up to two before its address handshake. A write to ``LATE`` whose later
+handshake is in clock h clears the flags of late edges in the words of
+clocks up to h, and keeps those of later clocks. A record dropped in the
 same clock as a write to ``LINK_ERR`` is counted after the clear, so the
 counter reads 1 after that write, and 0 when no record was dropped in that
 clock. A write to a saturated counter thus also leaves 1 when a record is
@@ -645,11 +663,13 @@ a record dropped in clock d and no other drop.
 is low the tick count is held at 0 and no record is accepted. From the
 second clock of the reset ``ev_credit`` is 0 and every ``ser_data`` bit is
 low. The FIFOs, the trains and the pending edges are emptied, and the late
-flags and ``LINK_ERR`` are cleared. ``RELOAD`` keeps its value.
+flags and ``LINK_ERR`` are cleared. ``RELOAD`` and the descriptor staging
+word keep their values.
 
 The AXI4-Lite port sees the core reset at the first ``clk_cfg`` rising edge
 at which ``rst_core_n`` is low, and accepts no transfer after that edge
-until it sees the core out of reset. A transfer accepted at that edge, or
+until the ``clk_cfg`` edge after the first one that samples ``rst_core_n``
+high. A transfer accepted at that edge, or
 outstanding then, ends with SLVERR unless the core side completed it
 before the reset, in which case it ends with OKAY. A descriptor write ended
 with SLVERR may or may not have been done.

@@ -831,10 +831,15 @@ measured on the routed block is reported by sign-off.
 8.1 Change
 ----------
 
-Release 1.2 is release 1.1's routed block with one functional change,
-delivered as an ECO on release 1.1's final database. A record dropped in
+Release 1.2 is release 1.1's routed block with two functional changes,
+delivered as one ECO on release 1.1's final database. A record dropped in
 the clock of a ``LINK_ERR`` write is counted after the clear, and ``ID``
-reads 0x54470101 (Cowfish-TGEN interface, sections 7.1 and 7.3). The
+reads 0x54470101 (Cowfish-TGEN interface, sections 7.1 and 7.3).
+``ACTIVE`` shows a channel while its record waits in the channel's FIFO
+or is read from it: each bit is also set by the FIFO's nonempty register
+of the channel and by its read in flight, so the bit follows the clocks of
+Cowfish-TGEN test plan, section 3.2, when other channels of the FIFO half
+hold the read arbiter. The
 RTL of release 1.1 stays as it is. The change is a patch of the RTL, the
 reference model and the testbench, which the build applies to a copy.
 
@@ -847,17 +852,20 @@ a cut point and proves each signal of the same name equal, with the
 other such signals as cut points. The signals left unproven are traced
 forward, bit by bit, to the data inputs that they reach.
 
-=================================  ===============================================
-Register                           Reason
-=================================  ===============================================
-``u_intake.link_err_count[0]``     a clear now loads the drop of its own clock
-``u_axi_slave.axi_rdata[0]``       bit 0 of the ``ID`` value read through it
-=================================  ===============================================
+=====================================  ===============================================
+Register                               Reason
+=====================================  ===============================================
+``u_intake.link_err_count[0]``         a clear now loads the drop of its own clock
+``u_axi_slave.axi_rdata[0]``           bit 0 of the ``ID`` value read through it
+``u_cfg_bridge.response_data[31:0]``   the ``ACTIVE`` value that a read captures
+=====================================  ===============================================
 
 Bits 15:1 of the count keep their function, because a clear still loads
-0 into them, and no other bit of ``ID`` changes. The two registers are
-also known under the names of the ports and block inputs that they feed,
-and the cone script takes those as the same registers.
+0 into them, and no other bit of ``ID`` changes. The registers are also
+known under the names of the ports and block inputs that they feed
+(``core_response_data``, for example), and the cone script takes a name
+that ends in a listed register's own name as that register. A signal that
+only the patched design has is no cut point of the proof.
 
 8.3 Cones and bounds
 --------------------

@@ -154,9 +154,10 @@ at clock 2 from random starts on both netlists of run P05.
 3.2 Register reads
 ------------------
 
-``LATE`` and ``LINK_ERR`` are read as they stand in the clock in which the
-read is performed, and ``ACTIVE`` as it stood two clocks earlier
-(Cowfish-TGEN interface, section 7.3). The
+``LINK_ERR`` is read as it stands in the clock in which the read is
+performed, ``ACTIVE`` as it stood two clocks earlier, and ``LATE`` by the
+clocks of the read's and the clear's handshakes (Cowfish-TGEN interface,
+section 7.3). The
 read address is accepted at the end of clock a and ``axi_rvalid`` is first
 seen at the end of clock r, so the read is performed in one clock t from
 a+1 to r-2. A write is performed in the same way, between the clock after
@@ -170,9 +171,9 @@ have the clocks listed below.
    * - Register
      - Value standing in clock t
    * - ``LATE``
-     - bit c is 1 when a late edge of channel c was placed in a clock
-       p < t (the clock whose count places it) and no clear was done after
-       p, since a clear done in clock p leaves the flag of clock p set
+     - bit c is 1 when a late edge of channel c was placed in the word of a
+       clock p <= a - 2 (the clock whose count places it) and no earlier
+       ``LATE`` write whose later handshake is in a clock h >= p cleared it
    * - ``LINK_ERR``
      - drops in the clocks d < t in which the dropped records were
        accepted, after the last clear c < d, saturating at 0xFFFF
@@ -358,7 +359,12 @@ clocks (section 7.3), and the testbench checks ``ACTIVE`` at exactly that
 offset. A shift of one clock still fails, so the offset is tight.
 
 No run places a late edge within a few clocks of a ``LATE`` read on
-purpose, so the ``LATE`` check is the weakest of the three. The link run
+purpose, so the ``LATE`` check is the weakest of the three. The model
+also judges a ``LATE`` read by the clocks in which the read may be
+performed, not by the two clocks before its address handshake of section
+3.2, so it would wrongly require a flag placed in the word of the clock
+before the handshake or of the handshake's own clock. No run has reached
+that case. The link run
 reads ``LINK_ERR`` while a record is dropped in every clock, so its clocks
 are closely exercised.
 

@@ -593,13 +593,22 @@ def cut_cones(patched, base, final, wanted, mapped, patched_logic, base_logic, f
             registers.setdefault(register_name(cell["name"]), cell)
     # A register can be listed under each name of its output (a port of
     # the top, a port of the block that reads it). Names without a register
-    # of their own must share the last part with a listed one that has.
+    # of their own must end, after their hierarchy, in the last part of
+    # exactly one listed name that has, as core_response_data[5] ends in
+    # response_data[5].
     found = [name for name in wanted if name in registers]
+
+    def alias_of(name, other):
+        last, own = name.rsplit(".", 1)[-1], other.rsplit(".", 1)[-1]
+        return last == own or last.endswith("_" + own)
+
     for name in wanted:
         if name not in registers:
-            if not any(other.rsplit(".", 1)[-1] == name.rsplit(".", 1)[-1] for other in found):
-                sys.exit(f"eco_cones: no register {name} in {patched.path}")
-            print(f"eco_cones: {name} is another name of a listed register", file=sys.stderr)
+            owners = [other for other in found if alias_of(name, other)]
+            if len(owners) != 1:
+                sys.exit(f"eco_cones: no register {name} in {patched.path}" +
+                         (f", and it could be any of {', '.join(owners)}" if owners else ""))
+            print(f"eco_cones: {name} is another name of {owners[0]}", file=sys.stderr)
 
     def through(net):
         """The net behind buffers and inverter pairs"""

@@ -38,6 +38,10 @@ def read_design(design_json, name):
     return lines
 
 
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def yosys(script, log):
     result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], env={**os.environ, "TMPDIR": "/tmp"},
                             capture_output=True, text=True, timeout=3600)
@@ -53,11 +57,35 @@ def main():
     base, patched, work = sys.argv[1:]
     os.makedirs(work, exist_ok=True)
 
+    # Both designs read, with their signals listed
+    script = os.path.join(work, "read.ys")
+    lines = []
+    for design, name in ((base, "gold"), (patched, "gate")):
+        lines += read_design(design, name)
+        lines += [f"tee -q -o {work}/{name}_signals.txt select -list x:*",
+                  f"write_rtlil {work}/{name}.il", "design -reset"]
+    open(script, "w").write("\n".join(lines) + "\n")
+    yosys(script, os.path.join(work, "read.log"))
+    signals = {}
+    for name in ("gold", "gate"):
+        listed = open(os.path.join(work, f"{name}_signals.txt")).read().split()
+        if not listed:
+            sys.exit(f"eco_registers: no signals listed for {name}")
+        signals[name] = {entry.split("/", 1)[1] for entry in listed}
+
+    # A signal that only one design has cannot be matched, so it becomes
+    # internal again and the registers that it feeds are left unproven
+    def internal(name, other):
+        return [f"delete -port {name}/w:{escape(signal)}" for signal in sorted(signals[name] - signals[other])]
+
+    only = {name: len(signals[name] - signals[other]) for name, other in (("gold", "gate"), ("gate", "gold"))}
+    print(f"eco_registers: {only['gate']} signals only in the patched design, {only['gold']} only in the base")
+
     # Next-state functions compared
     script = os.path.join(work, "compare.ys")
-    lines = read_design(base, "gold") + ["design -stash gold"] + read_design(patched, "gate") + ["design -stash gate"]
-    lines += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
-              "equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
+    lines = [f"read_rtlil {work}/gold.il", f"read_rtlil {work}/gate.il"]
+    lines += internal("gold", "gate") + internal("gate", "gold")
+    lines += ["equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
     open(script, "w").write("\n".join(lines) + "\n")
     log = yosys(script, os.path.join(work, "compare.log"))
     summary = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", log)
@@ -73,8 +101,7 @@ def main():
 
     # Data inputs that the unproven signals reach
     script = os.path.join(work, "reach.ys")
-    selection = " ".join("w:" + re.sub(r" ?\[(\d+)\]$", r"[\1]", s).replace("[", "\\[").replace("]", "\\]")
-                         for s in signals)
+    selection = " ".join("w:" + escape(re.sub(r" ?\[(\d+)\]$", r"[\1]", s)) for s in signals)
     lines = read_design(patched, "gate")
     lines += ["techmap; opt_clean; splitnets -ports; opt_clean"]
     unions = " %u" * (len(signals) - 1)

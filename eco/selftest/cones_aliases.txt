@@ -1,0 +1,4 @@
+changed
+core_changed
+kept
+u_block.kept

@@ -1,0 +1,3 @@
+changed
+kept
+other
