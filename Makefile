@@ -309,7 +309,7 @@ CI          := $(BUILD)/ci
 CI_CHECKS   := function place size check-floorplan check-floorplan-selftest check-chains-selftest \
                check-vt check-vt-selftest fourstate mutant-equiv mutant-equiv-selftest \
                check-route-memory-selftest estimate-compare-selftest stage-md5-selftest early eco1-function \
-               eco-cones-selftest eco-except-selftest eco-registers-selftest eco-edit-selftest
+               eco-cones-selftest eco-except-selftest eco-registers-selftest eco-edit-selftest eco-active-case
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO1_FUNCTION := lock,design,bench
 
@@ -340,7 +340,7 @@ ci:
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ] || status=1; \
-	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size, early sign-off, the function checks of ECO eco1 and the self-tests of its register proof and edit passed"; \
+	[ $$status -ne 0 ] || echo "ci: function checks, placement, floorplan, chain, SLVT, four-state, mutant equivalence, route memory, estimate comparison and stage checksum checks with their self-tests, size, early sign-off, the function checks of ECO eco1, its ACTIVE case and the self-tests of its register proof and edit passed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$status
 
@@ -396,7 +396,7 @@ ci-check-floorplan ci-check-vt: ci-place
 # Self-tests and RTL checks
 $(foreach check,check-floorplan-selftest check-chains-selftest check-vt-selftest check-route-memory-selftest eco-cones-selftest,\
   $(eval $(call ci_step,$(check),$(CI_MAKE) -o $(CI_PLATFORM) $(check))))
-$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest eco-except-selftest,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
+$(foreach check,fourstate mutant-equiv mutant-equiv-selftest estimate-compare-selftest stage-md5-selftest eco-except-selftest eco-active-case,$(eval $(call ci_step,$(check),$(CI_MAKE) $(check))))
 ci-check-floorplan-selftest ci-check-chains-selftest ci-check-vt-selftest ci-check-route-memory-selftest ci-eco-cones-selftest: ci-settings
 
 # ECO scripts
@@ -1024,6 +1024,48 @@ eco-edit-selftest: $(PLACE)/3_placed.odb
 	    echo "eco-edit-selftest: the missing register $$register stops the edit, as it must"; \
 	  fi; \
 	done
+
+# Release 1.2's registers run, whose ACTIVE contention case must stop it
+# with its own message on a copy without eco/eco1/rtl_active.patch, and
+# which must pass on a copy with every patch. The sign-off bench check
+# judges each copy under the ECO's configuration, pointed at a design.json
+# that keeps only this run. The two checks run side by side, 2 jobs each.
+.PHONY: eco-active-case
+ECO_ACTIVE      := $(BUILD)/check/eco_active
+ECO_ACTIVE_RUN  := +test=registers +seed=7
+ECO_ACTIVE_LOG  := bench/run.test=registers,seed=7.log
+ECO_ACTIVE_SAYS := ^BENCH FAIL [0-9]+ errors, first: ACTIVE read [0-9a-f]{8} has bit [0-9]+ low, handshaken in clock [0-9]+, [0-9]+ clocks after the channel.s record was accepted, with the other 15 channels of its FIFO half reading$$
+
+eco-active-case:
+	@rm -rf $(ECO_ACTIVE) && mkdir -p $(ECO_ACTIVE)
+	$(PYTHON_EXE) scripts/eco_source.py --leave-out rtl_active.patch eco/eco1 $(ECO_ACTIVE)/unmended > $(ECO_ACTIVE)/unmended_source.log
+	$(PYTHON_EXE) scripts/eco_source.py eco/eco1 $(ECO_ACTIVE)/mended > $(ECO_ACTIVE)/mended_source.log
+	@for copy in unmended mended; do \
+	  $(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = [sys.argv[2]]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO_ACTIVE)/$$copy/design.json '$(ECO_ACTIVE_RUN)' $(ECO_ACTIVE)/$$copy/design_run.json; \
+	  sed 's|^design *=.*|design   = "$(ECO_ACTIVE)/'$$copy'/design_run.json"|' signoff/tgen_eco1.toml > $(ECO_ACTIVE)/$$copy.toml; \
+	  grep -qx "design   = \"$(ECO_ACTIVE)/$$copy/design_run.json\"" $(ECO_ACTIVE)/$$copy.toml \
+	    || { echo "eco-active-case: $(ECO_ACTIVE)/$$copy.toml does not name the copy's design"; exit 1; }; \
+	done
+	@status=0; \
+	$(TIMER) -o $(ECO_ACTIVE)/unmended.time signoff run $(ECO_ACTIVE)/unmended.toml --only bench -j 2 \
+	  --out $(ECO_ACTIVE)/unmended_bench > $(ECO_ACTIVE)/unmended_bench.log 2>&1 & unmended_job=$$!; \
+	$(TIMER) -o $(ECO_ACTIVE)/mended.time signoff run $(ECO_ACTIVE)/mended.toml --only bench -j 2 \
+	  --out $(ECO_ACTIVE)/mended_bench > $(ECO_ACTIVE)/mended_bench.log 2>&1 || status=1; \
+	if wait $$unmended_job; then \
+	  echo "eco-active-case: the run passed without the ACTIVE mend, a failure was expected"; status=1; \
+	fi; \
+	grep -h '^\(PASS\|FAIL\) *bench' $(ECO_ACTIVE)/unmended_bench.log $(ECO_ACTIVE)/mended_bench.log || true; \
+	unmended_says=$$(grep '^BENCH ' $(ECO_ACTIVE)/unmended_bench/$(ECO_ACTIVE_LOG) | tail -n 1 || true); \
+	mended_says=$$(grep '^BENCH ' $(ECO_ACTIVE)/mended_bench/$(ECO_ACTIVE_LOG) | tail -n 1 || true); \
+	echo "eco-active-case: without the mend, $$unmended_says"; \
+	echo "eco-active-case: with every patch, $$mended_says"; \
+	grep -q '^FAIL *bench' $(ECO_ACTIVE)/unmended_bench.log && echo "$$unmended_says" | grep -qE '$(ECO_ACTIVE_SAYS)' \
+	  || { echo "eco-active-case: the copy without the mend did not fail in the ACTIVE contention case"; status=1; }; \
+	grep -q '^PASS *bench' $(ECO_ACTIVE)/mended_bench.log && [ "$$mended_says" = "BENCH PASS" ] \
+	  || { echo "eco-active-case: the copy with every patch did not pass, see $(ECO_ACTIVE)/mended_bench.log"; status=1; }; \
+	echo "eco-active-case: bench checks took $$(tail -n 1 $(ECO_ACTIVE)/unmended.time) and $$(tail -n 1 $(ECO_ACTIVE)/mended.time) side by side"; \
+	exit $$status
 
 clean-backend:
 	rm -rf $(CTS) $(ROUTE) $(FINAL) $(VIEWS)

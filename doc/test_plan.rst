@@ -207,6 +207,24 @@ the write's clock or later, and 0 after an earlier one. A clear of
 release 1.1's RTL the drop in the write's clock reads 0, and the run
 fails.
 
+Its registers run also reads ``ACTIVE`` while a FIFO half is contended.
+The 15 other channels of the half each get three single pulses whose
+rises are 64 ticks apart, so that all 15 head registers empty in one
+clock a and request a FIFO read together. In that clock the idle channel
+(30, then 8 in the other half) gets a record whose rise is 64 clocks
+later. ``ACTIVE`` is read back to back until a read is handshaken at
+a+20 or later, and every read handshaken two or more clocks after a must
+show the channel. Eight contended trials a half, at both ``clk_cfg``
+phases of a and four read start points, cover every offset from 2 to 20.
+The trial checks that its 46 records are accepted in their planned
+clocks, that the 16 channels of the half return one credit each in 16
+consecutive clocks, and that the idle channel's credit comes at least 4
+clocks later than in a trial with the half idle (17 against 6 clocks for
+channel 30). ``make eco-active-case`` runs this run on a copy without
+eco/eco1/rtl_active.patch, where it must fail with the case's own message
+(bit 30 low in a read handshaken 2 clocks after the acceptance), and on a
+copy with every patch, where it must pass. CI runs it.
+
 3.4 Test mode
 -------------
 
@@ -364,7 +382,15 @@ also judges a ``LATE`` read by the clocks in which the read may be
 performed, not by the two clocks before its address handshake of section
 3.2, so it would wrongly require a flag placed in the word of the clock
 before the handshake or of the handshake's own clock. No run has reached
-that case. The link run
+that case.
+
+The model's ``ACTIVE`` check takes any value that the bits had in the
+clocks in which the read may be performed, a window of about four clocks,
+so it is looser than the two-clock rule of section 3.2 suggests. The
+contention case of release 1.2 closes that gap for records that wait for
+their FIFO read. Inside the block the mended bit rises two clocks after
+the record's acceptance, while the record leaves the intake registers,
+which the two-clock offset of the read covers at the port. The link run
 reads ``LINK_ERR`` while a record is dropped in every clock, so its clocks
 are closely exercised.
 

@@ -12,7 +12,13 @@ changed. A patch that does not apply exactly (no fuzz, no offset beyond the
 patch's own lines) stops the copy.
 
     eco_source.py eco/eco1 build/tgen_eco1/src
+
+With --leave-out NAME the copy is made without that patch of the folder,
+for example to run a bench case on the RTL before the mend it covers.
+
+    eco_source.py --leave-out rtl_active.patch eco/eco1 build/eco_active/without
 """
+import argparse
 import json
 import os
 import shutil
@@ -21,12 +27,21 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_source.py ECO_FOLDER OUTPUT_FOLDER")
-    eco, out = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(prog="eco_source.py")
+    parser.add_argument("--leave-out", action="append", default=[], metavar="NAME",
+                        help="a patch of the folder not to apply, by file name")
+    parser.add_argument("eco", metavar="ECO_FOLDER")
+    parser.add_argument("out", metavar="OUTPUT_FOLDER")
+    arguments = parser.parse_args()
+    eco, out = arguments.eco, arguments.out
     patches = sorted(f for f in os.listdir(eco) if f.endswith(".patch"))
     if not patches:
         sys.exit(f"eco_source: no patch in {eco}")
+    for name in arguments.leave_out:
+        if name not in patches:
+            sys.exit(f"eco_source: no patch {name} in {eco} to leave out")
+        patches.remove(name)
+        print(f"eco_source: left out {os.path.join(eco, name)}")
     if os.path.exists(out):
         shutil.rmtree(out)
     os.makedirs(out)
