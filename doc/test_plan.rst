@@ -388,9 +388,10 @@ The model's ``ACTIVE`` check takes any value that the bits had in the
 clocks in which the read may be performed, a window of about four clocks,
 so it is looser than the two-clock rule of section 3.2 suggests. The
 contention case of release 1.2 closes that gap for records that wait for
-their FIFO read. Inside the block the mended bit rises two clocks after
-the record's acceptance, while the record leaves the intake registers,
-which the two-clock offset of the read covers at the port. The link run
+their FIFO read. Inside the block the mended bit of a record accepted in
+clock a is set from clock a+3, two clocks after the clock a+1 of the
+rule, because the record passes the intake registers in clocks a+1 and
+a+2. The two-clock offset of the read covers this at the port. The link run
 reads ``LINK_ERR`` while a record is dropped in every clock, so its clocks
 are closely exercised.
 
