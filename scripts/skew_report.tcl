@@ -7,6 +7,9 @@ set skew_limit       40.0
 set spread_limit     60.0
 set transition_limit 40.0
 
+# Mismatch of the forwarded clocks before OCV, a clock-tree target at SS
+set mismatch_limit   23.0
+
 set corner     $::env(CORNER)
 set database   $::env(REPORT_DB)
 set parasitics $::env(REPORT_PARASITICS)
@@ -79,10 +82,6 @@ source $platform(SET_RC_TCL)
 
 set ::clock_tree_built 1
 read_sdc constraints/tgen_func.sdc
-
-# Arrivals are nominal, so every derate of the SDC is removed. OCV on the
-# output window is judged by sign-off timing of the serializer ports.
-unset_timing_derate
 
 # The forwarded-clock gates have ~test_mode on their enable, and OpenSTA
 # passes no rising edge through an ICG whose enable is held at 1, so the
@@ -168,7 +167,7 @@ proc edge_arrivals {pin clock} {
     set error [catch {report_arrival -digits 3 $pin} message]
     set text [sta::redirect_string_end]
     if {$error} {
-        abandon "report_arrival $pin: $message"
+        abandon "report_arrival [get_full_name $pin]: $message"
     }
     set found 0
     set arrivals {}
@@ -179,7 +178,7 @@ proc edge_arrivals {pin clock} {
         }
         if {![regexp {^(?:\((\S+) ([v^])\) )?r (\S+):(\S+) f (\S+):(\S+)$} $line \
                   -> name edge rise_early rise_late fall_early fall_late]} {
-            abandon "unparsed arrival at $pin: $line"
+            abandon "unparsed arrival at [get_full_name $pin]: $line"
         }
         if {$name ne $clock || $edge ne "^"} {
             continue
@@ -191,15 +190,83 @@ proc edge_arrivals {pin clock} {
                 continue
             }
             if {![string is double -strict $value]} {
-                abandon "unparsed arrival $value at $pin"
+                abandon "unparsed arrival $value at [get_full_name $pin]"
             }
             dict set arrivals $key $value
         }
     }
     if {!$found} {
-        abandon "no arrival of $clock at $pin"
+        abandon "no arrival of $clock at [get_full_name $pin]"
     }
     return $arrivals
+}
+
+# The tag of a path of the rising clk_core edge through the clock network
+proc is_clock_edge {path} {
+    return [regexp {^\S+ \S+ \S+ clk_core \^ \(clock prop\)} [$path tag]]
+}
+
+# Early and late arrival of the rising clk_core edge on the clock network at
+# a pin, in ps. The pin's report_arrival also holds data that clk_core
+# launches, under the same clock and edge, so the clock's own paths are read.
+proc clock_arrivals {pin} {
+    set vertex [lindex [$pin vertices] end]
+    set arrivals {}
+    foreach {key side} {rise_early min rise_late max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![is_clock_edge $path]} {
+                continue
+            }
+            set time [expr {[$path arrival] * 1e12}]
+            if {[dict exists $arrivals $key]} {
+                set time [tcl::mathfunc::$side $time [dict get $arrivals $key]]
+            }
+            dict set arrivals $key $time
+        }
+        $paths finish
+        if {![dict exists $arrivals $key]} {
+            abandon "no rising edge of clk_core at [get_full_name $pin]"
+        }
+    }
+    return $arrivals
+}
+
+# Pins of the clk_core path to a port, from the clock's own pin to the port
+proc clock_path {port} {
+    set port_pin [sta::get_port_pin_error port $port]
+    set drivers {}
+    set edges [[lindex [$port_pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+        lappend drivers [[$edges next] from_pin]
+    }
+    $edges finish
+    if {[llength $drivers] != 1} {
+        abandon "[get_full_name $port] has [llength $drivers] drivers"
+    }
+    set vertex [lindex [[lindex $drivers 0] vertices] end]
+    set found {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![is_clock_edge $path]} {
+            continue
+        }
+        set pins [list $port_pin]
+        foreach pin [$path pins] {
+            set pins [linsert $pins 0 $pin]
+        }
+        if {[llength $found] && $pins ne $found} {
+            abandon "clk_core reaches [get_full_name $port] by more than one path"
+        }
+        set found $pins
+    }
+    $paths finish
+    if {![llength $found]} {
+        abandon "no clk_core path reaches [get_full_name $port]"
+    }
+    return $found
 }
 
 proc port {name} {
@@ -223,8 +290,68 @@ proc worst_slew {name} {
 }
 
 # ===========================================================================
+# Forwarded clocks with OCV
+# ===========================================================================
+
+# The derates of the SDC hold for this part only. Paths are read from the
+# timer directly, which gives none until timing has been updated.
+sta::find_timing
+set derated_early {}
+set derated_late  {}
+set clock_paths   {}
+for {set group 0} {$group < 4} {incr group} {
+    set port [port "fwd_clk\[$group\]"]
+    set arrivals [edge_arrivals $port fwd_clk$group]
+    foreach key {rise_early rise_late} {
+        if {![dict exists $arrivals $key]} {
+            abandon "no rising edge of fwd_clk$group at fwd_clk\[$group\]"
+        }
+    }
+    lappend derated_early [dict get $arrivals rise_early]
+    lappend derated_late  [dict get $arrivals rise_late]
+    lappend clock_paths   [clock_path $port]
+}
+
+# The late clock of a pair against the early one. Above the last pin that
+# the two paths share, late and early are one and the same delay, so their
+# difference at that pin is given back, as clock reconvergence pessimism
+# removal does for a timing check.
+set pairs {}
+set worst_pair {}
+for {set late 0} {$late < 4} {incr late} {
+    for {set early 0} {$early < 4} {incr early} {
+        if {$late == $early} {
+            continue
+        }
+        set common ""
+        foreach one [lindex $clock_paths $late] other [lindex $clock_paths $early] {
+            if {$one ne $other} {
+                break
+            }
+            set common $one
+        }
+        if {$common eq ""} {
+            abandon "fwd_clk\[$late\] and fwd_clk\[$early\] share no clock pin"
+        }
+        set arrivals [clock_arrivals $common]
+        set pessimism [expr {[dict get $arrivals rise_late] - [dict get $arrivals rise_early]}]
+        set spread_ocv [expr {[lindex $derated_late $late] - [lindex $derated_early $early] - $pessimism}]
+        set pair [dict create late $late early $early common [get_full_name $common] \
+                      pessimism $pessimism spread $spread_ocv]
+        lappend pairs $pair
+        if {![llength $worst_pair] || $spread_ocv > [dict get $worst_pair spread]} {
+            set worst_pair $pair
+        }
+    }
+}
+
+# ===========================================================================
 # Forwarded clocks
 # ===========================================================================
+
+# Every figure from here on is nominal, so the derates are removed. OCV on
+# the output window is judged by sign-off timing of the serializer ports.
+unset_timing_derate
 
 set clock_early {}
 set clock_late  {}
@@ -299,21 +426,32 @@ for {set group 0} {$group < 4} {incr group} {
 # ===========================================================================
 
 set library [dict get {slow SS fast FF} $corner]
-say "Lane-group skew at the south pins, $corner corner ($library), nominal delays"
+say "Lane-group skew at the south pins, $corner corner ($library)"
 say "Database    $database"
 say "Parasitics  $source"
 if {[dict size $unrouted]} {
     say "Edited      [dict size $unrouted] nets of a self-test, exempt from the parasitics check"
 }
 say ""
-say "Forwarded clocks, rising edge at the pin from clk_core (ps)"
+say "Forwarded clocks, rising edge at the pin from clk_core, nominal (ps)"
 say [format "%-12s %9s %9s" Clock Early Late]
 for {set group 0} {$group < 4} {incr group} {
     say [format "%-12s %9.1f %9.1f" "fwd_clk\[$group\]" [lindex $clock_early $group] [lindex $clock_late $group]]
 }
 say [format "%-12s %9.1f %9.1f" Spread $spread_early $spread_late]
+say [format "Nominal spread %.1f ps" $spread]
 say ""
-say "Data-to-clock skew, data arrival minus forwarded clock (ps), and south-pin transitions (ps)"
+say "Forwarded clocks with OCV, late arrival of one less early arrival of another (ps)"
+say [format "%-12s %-12s %9s %9s %9s %9s  %s" "Late clock" "Early clock" Late Early Pessimism Spread "Common pin"]
+foreach pair $pairs {
+    set late  [dict get $pair late]
+    set early [dict get $pair early]
+    say [format "%-12s %-12s %9.1f %9.1f %9.1f %9.1f  %s" "fwd_clk\[$late\]" "fwd_clk\[$early\]" \
+             [lindex $derated_late $late] [lindex $derated_early $early] \
+             [dict get $pair pessimism] [dict get $pair spread] [dict get $pair common]]
+}
+say ""
+say "Data-to-clock skew, nominal, data arrival minus forwarded clock (ps), and south-pin transitions (ps)"
 say [format "%-5s %-16s %8s %8s %8s  %-28s %10s  %s" Group "Data bits" Min Max Worst "Worst bit" Transition Pin]
 set group 0
 foreach figures $groups {
@@ -335,8 +473,20 @@ foreach figures $groups {
     }
     incr group
 }
-verdict [expr {$spread <= $spread_limit}] "forwarded clock spread" \
-    [format "%.1f ps, limit %.0f ps" $spread $spread_limit]
+set late       [dict get $worst_pair late]
+set early      [dict get $worst_pair early]
+set spread_ocv [dict get $worst_pair spread]
+verdict [expr {$spread_ocv <= $spread_limit}] "forwarded clock spread with OCV" \
+    [format "%.1f ps, fwd_clk\[%d\] late %.1f ps against fwd_clk\[%d\] early %.1f ps, pessimism %.1f ps at %s, limit %.0f ps" \
+         $spread_ocv $late [lindex $derated_late $late] $early [lindex $derated_early $early] \
+         [dict get $worst_pair pessimism] [dict get $worst_pair common] $spread_limit]
+
+# The mismatch budget holds at SS, where the 0.1 U that OCV takes from it
+# was derived. At FF the spread with OCV above stands alone.
+if {$corner eq "slow"} {
+    verdict [expr {$spread <= $mismatch_limit}] "forwarded clock mismatch before OCV" \
+        [format "%.1f ps, limit %.0f ps" $spread $mismatch_limit]
+}
 set group 0
 foreach figures $groups {
     dict with figures {
