@@ -293,7 +293,10 @@ each pin with no more.
 
 .. include:: integration_output.inc
 
-OCV is not in these figures. It is judged by sign-off timing of
+The spread of the four forwarded clocks with OCV is judged by the skew
+report (section 14), with the SDC's 5% derates, as the late arrival of
+one clock against the early arrival of another. The data figures are
+nominal. OCV on the data window is judged by sign-off timing of
 ``ser_data`` against the forwarded clocks, with 5% derates, 27 ps of setup
 and 8 ps of hold uncertainty. In run P12 that check passes at SS, TT and
 FF, with +4.2 ps of setup and +3.1 ps of hold at SS, +4.4 ps of setup and
@@ -844,10 +847,17 @@ and M9 given the resistance of the extraction rules first.
 14.2 Measurement
 ----------------
 
-Every figure is a nominal delay. The session removes the OCV derates of
-the constraints, and no clock uncertainty enters the report. The window
-with OCV and uncertainty is judged by sign-off timing of ``ser_data``
-against the forwarded clocks. The case analysis on ``test_mode`` is
+The spread of the forwarded clocks is judged with the OCV derates of the
+constraints. For every ordered pair of forwarded clocks the report takes
+the late arrival of the rising edge of one at its pin, less the early
+arrival of the other, less the clock reconvergence pessimism of the two:
+the late minus the early arrival of the rising ``clk_core`` edge at the
+last pin that their clock paths share (the trunk split, at
+``u_core_clock_mux.u_select/Y``). The worst pair must be within 60 ps. The
+session then removes the derates, and every other figure is a nominal
+delay. No clock uncertainty enters the report. The data window with OCV
+and uncertainty is judged by sign-off timing of ``ser_data`` against the
+forwarded clocks. The case analysis on ``test_mode`` is
 lifted, for the reason given in section 12.2, so that ``fwd_clk[3:0]``
 carry their clocks.
 
@@ -859,9 +869,10 @@ arrivals are compared with early arrivals and late with late, so the clock
 path that the data and the forwarded clock share cancels. A positive skew
 means that the data changes after the clock edge.
 
-The spread of the forwarded clocks is the latest minus the earliest of
-their four rising edges at the pins, taken once for early and once for
-late arrivals, and the larger is reported. The transition at a pin is the
+The nominal spread of the forwarded clocks is the latest minus the
+earliest of their four rising edges at the pins, taken once for early and
+once for late arrivals, and the larger is reported. At SS it is held to
+the 23 ps mismatch budget of Cowfish-TGEN specification, section 5. The transition at a pin is the
 larger of its rise and fall slew in the late analysis.
 
 A figure that cannot be measured fails the report. This covers a missing
@@ -872,8 +883,10 @@ not parse, and a net with loads but no parasitics.
 -----------
 
 Each corner's report names the database and the parasitics, then lists the
-four forwarded clocks with their early and late arrival and the spread.
-A table of the lane groups follows, with the columns below.
+four forwarded clocks with their nominal early and late arrival and the
+nominal spread, and the 12 ordered pairs with their derated late and early
+arrival, pessimism, spread with OCV and common pin. A table of the lane
+groups follows, with the columns below.
 
 .. list-table::
    :header-rows: 1
@@ -913,16 +926,20 @@ copy of the database in which ``ser_data[141]`` (lane group 2) is driven
 through 12 added ``BUFx2`` cells, with the global routes of the edited nets
 redone and their detailed wires removed. The SS report of the copy must
 exit with status 1, fail lane group 2 at ``ser_data[141]``, and read as the
-report of the original for the other groups and the forwarded clocks. The
-edited nets are exempt from the check for parasitics.
+report of the original for the other groups and the forwarded clocks. A
+second copy delays the forwarded clock that arrives last by one
+``BUFx2`` ahead of its pin, about 26 ps at SS. Its nominal spread must
+stay under 60 ps, its spread with OCV must fail on that clock, the other
+groups must read as in the original, and the original's spread with OCV
+must pass. The edited nets are exempt from the check for parasitics.
 
 14.5 Limits of the report
 -------------------------
 
 The report covers functional mode only, with the 5 fF load of the
-constraints on every pin. Because it compares early with early and late
-with late, it leaves out the pessimism between the two analyses on the
-unshared paths, which the timer's own check keeps. The same holds for the
-OCV derates. A SPEF given to the report is taken to belong to the
+constraints on every pin. Because its data figures compare early with
+early and late with late, they leave out the pessimism between the two
+analyses on the unshared paths, which the timer's own check keeps. The
+same holds for the OCV derates on the data figures. A SPEF given to the report is taken to belong to the
 database. Parasitics estimated from global routes serve development only,
 and the header of every report names the parasitics that it used.

@@ -144,8 +144,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs twenty checks as the steps of one make, each as soon as its
-inputs stand. Five of them serve ECO `eco1`. One applies its patch to a
+It runs twenty-one checks as the steps of one make, each as soon as its
+inputs stand. Six of them serve ECO `eco1`. One applies its patch to a
 copy and runs sign-off's lock, design and bench checks on it under
 signoff/tgen_eco1.toml. The self-test of the register proof
 (`eco-registers-selftest`) proves the patch, and a copy with a further
@@ -160,9 +160,15 @@ absent, which must stop the edit. The self-test of the cone cut
 a base twin with the same inputs and another function (eco/selftest/),
 requires that gate to be copied and the unchanged cone to be cut, and
 requires a copy of the script that ignores cell functions to be stopped
-by the z3 proof of its cut. The self-test of the frozen exceptions
+by the z3 proof of its cut. It also requires a listed name that ends in a
+register's own name to be taken as that register, and a name that matches
+no register to stop the script. The self-test of the frozen exceptions
 (`eco-except-selftest`) requires the check of the list to pass on a
-current list and to fail once the edit removes a cell that it lacks. Sign-off's function checks (lock, design, bench, coverage,
+current list and to fail once the edit removes a cell that it lacks.
+The ACTIVE case (`eco-active-case`) runs release 1.2's registers run on a
+copy without eco/eco1/rtl_active.patch, where its FIFO contention case
+must fail with its own message, and on a copy with every patch, where it
+must pass. Sign-off's function checks (lock, design, bench, coverage,
 mutants), the four-state and mutant equivalence checks and the self-tests
 of the floorplan, scan chain, SLVT, mutant equivalence, route memory,
 estimate comparison and stage checksum checks start beside synthesis. Sign-off's size check and the
