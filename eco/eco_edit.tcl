@@ -153,7 +153,7 @@ foreach register $eco_registers {
         error "eco_edit: no register $name in the database"
     }
     set iterm [$inst findITerm D]
-    lappend sweep [$iterm getNet]
+    lappend sweep [[$iterm getNet] getName]
     $iterm disconnect
     $iterm connect [dict get $nets $data_net]
     puts "eco_edit: $name/D now on the patched cone"
@@ -208,11 +208,16 @@ puts "eco_edit: [llength $isolation_cells] entering nets isolated by a buffer at
 # ===========================================================================
 
 # Gates whose outputs lost every load are removed, back to the first gate
-# that still drives something. Registers and macros always stay.
+# that still drives something. Registers and macros always stay. The list
+# holds net names, because a net that feeds two dead gates is queued twice
+# and may be destroyed before its second turn.
 set removed {}
 while {[llength $sweep] > 0} {
-    set net [lindex $sweep 0]
+    set net [$block findNet [lindex $sweep 0]]
     set sweep [lrange $sweep 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
     if {[signal_loads $net] > 0} {
         continue
     }
@@ -233,7 +238,7 @@ while {[llength $sweep] > 0} {
         }
         foreach input [$inst getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend sweep [$input getNet]
+                lappend sweep [[$input getNet] getName]
             }
         }
         lappend removed [list [$inst getName] [$master getName]]
