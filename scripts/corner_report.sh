@@ -165,8 +165,10 @@ for edit in $edits; do
       rule='^(PASS|FAIL) slow forwarded clock spread with OCV'
       grep -E "$rule" "$baseline" | sed 's/^/original: /'
       grep -E "$rule|^Nominal spread" "$bad" | sed 's/^/late_forwarded_clock: /'
-      if ! grep -q "^PASS slow forwarded clock spread with OCV: " "$baseline"; then
-        echo "original: the spread with OCV does not pass"
+      before=$(sed -n 's/^\(PASS\|FAIL\) slow forwarded clock spread with OCV: \([0-9.]*\) ps.*/\2/p' "$baseline")
+      after=$(sed -n 's/^\(PASS\|FAIL\) slow forwarded clock spread with OCV: \([0-9.]*\) ps.*/\2/p' "$bad")
+      if [ -z "$before" ] || [ -z "$after" ] || ! awk -v before="$before" -v after="$after" 'BEGIN { exit !(after >= before + 15) }'; then
+        echo "late_forwarded_clock: spread with OCV '$after' ps is not 15 ps or more above the original's '$before' ps"
         caught=0
       fi
       if ! grep -q "^FAIL slow forwarded clock spread with OCV: [0-9.]* ps, fwd_clk\[$late_group\] late " "$bad"; then
