@@ -85,12 +85,6 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
 global_route -start_incremental
 
-# Paths of the unedited database at the estimate that judges the edit
-source eco/eco_paths.tcl
-estimate_parasitics -global_routing
-lassign [cone_pins] registers through
-register_paths base {slow fast} $registers $through $stage_dir/reports/paths_base.txt
-
 # ===========================================================================
 # Nets entering the cones
 # ===========================================================================
@@ -360,6 +354,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # Changed registers' paths
 # ===========================================================================
 
+source eco/eco_paths.tcl
 lassign [cone_pins] registers through
 set missed [register_paths repair {slow fast} $registers $through $stage_dir/reports/paths_repair.txt]
 
@@ -561,7 +556,7 @@ if {[llength $guideless]} {
 # ===========================================================================
 
 estimate_parasitics -global_routing
-set missed [register_paths global_route {slow fast} $registers $through $stage_dir/reports/paths_global_route.txt base]
+set missed [register_paths global_route {slow fast} $registers $through $stage_dir/reports/paths_global_route.txt]
 puts "eco_edit: [llength $added] cells added, [llength $removed] dead cells and [llength $fill_removed] fill cells removed,\
       0 resized, [llength $touched] nets touched, wires of $rerouted destroyed"
 if {$missed} {

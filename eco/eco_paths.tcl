@@ -7,20 +7,12 @@
 set eco_setup_aim 5.0
 set eco_hold_aim  3.0
 
-# Slacks of every judged path by tag, so that a later call can compare
-set eco_slacks {}
-
 # The worst setup and hold path into each register's data pin and out of
 # its clock pin at each corner, and the worst through each pin of THROUGH
 # (the drivers of the nets that enter the cones) over all corners, one line
 # each, also written to REPORT; returns the number that miss the aims.
-# With BASELINE, the tag of an earlier call on the unedited database, a
-# path out of a register or through a driver is base logic that the edit
-# does not change, and one that misses the aim but is no worse than in
-# that call counts as the base's own. The global-route estimate reads some
-# hold paths of the base below the aim that sign-off passes extracted.
-proc register_paths {tag corners registers through report {baseline ""}} {
-    global eco_setup_aim eco_hold_aim eco_slacks
+proc register_paths {tag corners registers through report} {
+    global eco_setup_aim eco_hold_aim
     set missed 0
     set handle [open $report w]
     foreach name $registers {
@@ -38,12 +30,7 @@ proc register_paths {tag corners registers through report {baseline ""}} {
                     set slack [get_property $path slack]
                     set end   [get_property $path endpoint]
                     set judged [expr {$check eq "hold" || ![get_property $end is_port]}]
-                    set key "$corner $check $direction $name"
-                    dict set eco_slacks $tag $key $slack
                     set verdict [expr {!$judged ? "not judged" : $slack >= $aim ? "met" : "MISSED"}]
-                    if {$verdict eq "MISSED" && $direction eq "out" && [as_base $baseline $key $slack]} {
-                        set verdict [format "as the base, %.1f ps" [dict get $eco_slacks $baseline $key]]
-                    }
                     set line [format "eco_paths: %-12s %-4s %-5s %-7s %8.1f ps  %s -> %s  (%s)" $tag $corner $check \
                                   $direction $slack [get_full_name [get_property $path startpoint]] [get_full_name $end] $verdict]
                     puts $line
@@ -65,12 +52,7 @@ proc register_paths {tag corners registers through report {baseline ""}} {
             if {![string is double -strict $slack]} {
                 set line [format "eco_paths: %-12s all  %-5s through  untimed  %s  (not judged)" $tag $check $pin]
             } else {
-                set key "all $check through $pin"
-                dict set eco_slacks $tag $key $slack
                 set verdict [expr {$slack >= $aim ? "met" : "MISSED"}]
-                if {$verdict eq "MISSED" && [as_base $baseline $key $slack]} {
-                    set verdict [format "as the base, %.1f ps" [dict get $eco_slacks $baseline $key]]
-                }
                 set line [format "eco_paths: %-12s all  %-5s through %8.1f ps  %s  (%s)" $tag $check $slack $pin $verdict]
                 if {$verdict eq "MISSED"} {
                     incr missed
@@ -84,16 +66,6 @@ proc register_paths {tag corners registers through report {baseline ""}} {
     }
     close $handle
     return $missed
-}
-
-# A slack no more than 0.05 ps below the same path's in the baseline call
-proc as_base {baseline key slack} {
-    global eco_slacks
-    if {$baseline eq "" || ![dict exists $eco_slacks $baseline $key]} {
-        return 0
-    }
-    set before [dict get $eco_slacks $baseline $key]
-    return [expr {[string is double -strict $before] && $slack >= $before - 0.05}]
 }
 
 # Database names of the changed registers and of the drivers of the nets
