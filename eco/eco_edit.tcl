@@ -556,7 +556,7 @@ if {[llength $guideless]} {
 # ===========================================================================
 
 estimate_parasitics -global_routing
-set missed [register_paths global_route {slow fast} $registers $through $stage_dir/reports/paths_global_route.txt]
+set missed [register_paths global_route {slow fast} $registers $through $stage_dir/reports/paths_global_route.txt 0]
 puts "eco_edit: [llength $added] cells added, [llength $removed] dead cells and [llength $fill_removed] fill cells removed,\
       0 resized, [llength $touched] nets touched, wires of $rerouted destroyed"
 if {$missed} {

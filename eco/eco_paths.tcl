@@ -11,7 +11,12 @@ set eco_hold_aim  3.0
 # its clock pin at each corner, and the worst through each pin of THROUGH
 # (the drivers of the nets that enter the cones) over all corners, one line
 # each, also written to REPORT; returns the number that miss the aims.
-proc register_paths {tag corners registers through report} {
+# With BASE_JUDGED 0 the paths out of the registers and through the
+# drivers, which are the base's own logic, are reported and not judged.
+# The global-route estimate of the edit read one unchanged hold path of
+# the base at +61.0, +108.9 and +2.6 ps in three sessions, so only the
+# extracted layout judges those paths.
+proc register_paths {tag corners registers through report {base_judged 1}} {
     global eco_setup_aim eco_hold_aim
     set missed 0
     set handle [open $report w]
@@ -29,7 +34,7 @@ proc register_paths {tag corners registers through report} {
                     set path  [lindex $paths 0]
                     set slack [get_property $path slack]
                     set end   [get_property $path endpoint]
-                    set judged [expr {$check eq "hold" || ![get_property $end is_port]}]
+                    set judged [expr {($check eq "hold" || ![get_property $end is_port]) && ($base_judged || $direction eq "into")}]
                     set verdict [expr {!$judged ? "not judged" : $slack >= $aim ? "met" : "MISSED"}]
                     set line [format "eco_paths: %-12s %-4s %-5s %-7s %8.1f ps  %s -> %s  (%s)" $tag $corner $check \
                                   $direction $slack [get_full_name [get_property $path startpoint]] [get_full_name $end] $verdict]
@@ -49,7 +54,9 @@ proc register_paths {tag corners registers through report} {
     foreach pin $through {
         foreach {check property aim} [list setup slack_max $eco_setup_aim hold slack_min $eco_hold_aim] {
             set slack [get_property [get_pins $pin] $property]
-            if {![string is double -strict $slack]} {
+            if {!$base_judged && [string is double -strict $slack]} {
+                set line [format "eco_paths: %-12s all  %-5s through %8.1f ps  %s  (not judged)" $tag $check $slack $pin]
+            } elseif {![string is double -strict $slack]} {
                 set line [format "eco_paths: %-12s all  %-5s through  untimed  %s  (not judged)" $tag $check $pin]
             } else {
                 set verdict [expr {$slack >= $aim ? "met" : "MISSED"}]
