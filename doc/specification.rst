@@ -783,7 +783,19 @@ FF with OCV. They have a common path from the ``clk_core`` pin to the
 trunk split, and U ps of latency each below it. OCV takes 0.05 U from each
 of two clocks, so the spread is the mismatch plus 0.1 U. With U = 370 ps,
 OCV takes 37 ps and 23 ps remain for the mismatch of the trunk branches,
-the lane drivers, the gates and the matching delays. Below the lane tap
+the lane drivers, the gates and the matching delays.
+
+This derivation leaves out one term. The clock mux ahead of the split has
+arcs that depend on the state of its other input, so the early and the
+late analysis give the trunk different slews, and the branches carry
+that difference down to the pins. On release 1.1's layout (run P15) the
+early and late arrivals of one forwarded clock differ by about 20 ps at
+SS without any derate, and the skew report reads the spread with OCV, the
+late arrival of ``fwd_clk[2]`` against the early arrival of
+``fwd_clk[0]`` less 10.2 ps of common-path pessimism, as 64.0 ps at a
+nominal mismatch of 18.4 ps. The 60 ps limit is therefore missed at SS
+by 4.0 ps, and 28.0 ps at FF meets it. The spread with OCV, and not the
+23 ps budget, is what the skew report judges against the limit. Below the lane tap
 each forwarded clock takes about 130 ps at SS (gate, matching delay and
 port buffer, as long as the data path of section 6.2), so the lane taps'
 outputs must be at most 370 - 130 = 240 ps after the split at SS.
@@ -894,10 +906,13 @@ new cell is removed. Only the touched nets may be repaired. Setup of the
 changed registers is mended on their own new cells by size and Vt,
 because the resizer's timing repair works on every endpoint of the block.
 The edit is wrapped in an incremental global route, which gives every new
-net its guides. The paths into and out of the changed registers and
-through every driver that the ECO loads must meet the block's aims, +5 ps
-of setup among registers and +3 ps of hold, at global route and again on
-the extracted layout.
+net its guides. The paths into the changed registers must meet the
+block's aims, +5 ps of setup among registers and +3 ps of hold, at global
+route. On the extracted layout those paths, the paths out of the changed
+registers and the paths through every driver that the ECO loads must
+meet them. The global-route estimate of the edit is not used for the
+base's own paths, because it read one unchanged hold path at +61.0,
++108.9 and +2.6 ps in three sessions (run P15).
 
 The frozen check's figures are bounded from the cones. A cut cone of g
 gates entered by e nets adds g gates and e isolation buffers, and the

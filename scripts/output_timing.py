@@ -31,12 +31,10 @@ def read_report(path):
     for section in sections:
         if not section.strip():
             continue
-        title = re.match(r"Lane-group skew at the south pins, (\w+) corner \((\w+)\), (.+)", section)
+        title = re.match(r"Lane-group skew at the south pins, (\w+) corner \((\w+)\)$", section.splitlines()[0])
         if not title:
             fail(f"unparsed section start in {path}: {section.splitlines()[0]}")
         corner = title.group(1)
-        if title.group(3).strip() != "nominal delays":
-            fail(f"{corner}: the report is not of nominal delays")
         figures = {"library": title.group(2)}
         for key in ("Database", "Parasitics"):
             match = re.search(rf"(?m)^{key}\s+(.+)$", section)
@@ -61,8 +59,9 @@ def read_report(path):
             "transition": number(transition, corner), "transition_at": pin,
         } for _, bits, low, high, worst, worst_at, transition, pin in rows]
         verdicts = re.findall(rf"(?m)^(PASS|FAIL) {corner} (.+?): (.+)$", section)
-        if len(verdicts) != 2 * GROUPS + 1:
-            fail(f"{corner}: {len(verdicts)} verdict lines, expected {2 * GROUPS + 1}")
+        expected = 2 * GROUPS + (2 if corner == "slow" else 1)
+        if len(verdicts) != expected:
+            fail(f"{corner}: {len(verdicts)} verdict lines, expected {expected}")
         figures["verdicts"] = {rule: (result, detail) for result, rule, detail in verdicts}
         summary = re.search(rf"(?m)^skew_report: {corner}, (\d+) of (\d+) limits failed$", section)
         if not summary:
@@ -128,7 +127,7 @@ def main():
         f"(scripts/output_timing.py), not edited by hand.",
         "",
         f"The figures below are those of run {run}, from its skew report on the routed database at SS and FF. "
-        f"The report uses nominal delays, without the OCV derates and clock uncertainty of sign-off. Each ``ser_data`` and ``fwd_clk`` pin is driven by the block's own {driver_text} "
+        f"The skews and edges use nominal delays, without the OCV derates and clock uncertainty of sign-off, and the spread of the forwarded clocks is also judged with the derates. Each ``ser_data`` and ``fwd_clk`` pin is driven by the block's own {driver_text} "
         f"and loaded with {load} fF, and the parasitics are those of the final extraction "
         f"(``{slow['parasitics']}``). A skew is the data arrival at its pin minus the arrival of the rising edge "
         f"of its group's forwarded clock, both launched by one ``clk_core`` edge, early against early and late "
@@ -147,7 +146,7 @@ def main():
                          figures["worst_at"].replace("ser_data[", "").replace("]", ""), result.lower()))
     lines += table(("Corner", "Group", "Data bits", "Min", "Max", "Worst", "Worst bit", "Result"), rows)
 
-    lines += ["The rising edges of the four forwarded clocks at the pins are listed below (ps from the "
+    lines += ["The nominal rising edges of the four forwarded clocks at the pins are listed below (ps from the "
               "``clk_core`` pin). The spread is the latest minus the earliest edge, taken for early and for late "
               "arrivals.", ""]
     rows = []
@@ -156,16 +155,34 @@ def main():
                      *(f"{corners[corner]['clocks'][group][side]:.1f}" for corner, _ in CORNERS for side in (0, 1))))
     rows.append(("Spread", *(f"{corners[corner]['spread'][side]:.1f}" for corner, _ in CORNERS for side in (0, 1))))
     lines += table(("Clock", "SS early", "SS late", "FF early", "FF late"), rows)
-    limit = re.search(r"limit (\d+) ps", slow["verdicts"]["forwarded clock spread"][1])
-    if not limit:
-        fail("no spread limit")
-    results = {library: corners[corner]["verdicts"]["forwarded clock spread"][0] for corner, library in CORNERS}
-    if len(set(results.values())) == 1:
-        outcome = f"{'meets' if results['SS'] == 'PASS' else 'misses'} at both corners"
-    else:
-        outcome = " and ".join(f"{'meets' if result == 'PASS' else 'misses'} at {library}"
-                               for library, result in results.items())
-    lines += [f"The limit on the spread is {limit.group(1)} ps, which run {run} {outcome}.", ""]
+    rule = "forwarded clock spread with OCV"
+    pattern = (r"^([\d.]+) ps, (fwd_clk\[\d\]) late [\d.]+ ps against (fwd_clk\[\d\]) early [\d.]+ ps, "
+               r"pessimism ([\d.]+) ps at (\S+), limit (\d+) ps$")
+    spreads = {}
+    for corner, library in CORNERS:
+        if rule not in corners[corner]["verdicts"]:
+            fail(f"{corner}: no verdict on the {rule}")
+        result, detail = corners[corner]["verdicts"][rule]
+        match = re.match(pattern, detail)
+        if not match:
+            fail(f"{corner}: unparsed {rule}: {detail}")
+        spreads[library] = (result, match)
+    limit = spreads["SS"][1].group(6)
+    sentences = []
+    for library, (result, match) in spreads.items():
+        sentences.append(f"{match.group(1)} ps at {library} (``{match.group(2)}`` late against ``{match.group(3)}`` "
+                         f"early, less {match.group(4)} ps of common-path pessimism), which "
+                         f"{'meets' if result == 'PASS' else 'misses'} the limit")
+    mismatch = slow["verdicts"].get("forwarded clock mismatch before OCV")
+    if not mismatch:
+        fail("slow: no verdict on the forwarded clock mismatch before OCV")
+    budget = re.search(r"limit (\d+) ps", mismatch[1])
+    if not budget:
+        fail("no mismatch budget")
+    lines += [f"With the derates of the constraints the spread is the late arrival of one forwarded clock less the "
+              f"early arrival of another, less the pessimism of their common clock path. Against the limit of "
+              f"{limit} ps, run {run} gives " + ", and ".join(sentences) + ". The nominal spread at SS "
+              f"{'meets' if mismatch[0] == 'PASS' else 'misses'} the mismatch budget of {budget.group(1)} ps.", ""]
 
     lines += ["The largest transition at the south pins of each lane group, its forwarded clock included, "
               "is listed below (ps).", ""]
