@@ -46,23 +46,21 @@ release run is recorded in runs/release_1.0.rst.
 1.2 Release 1.2
 ---------------
 
-Release 1.2 is release 1.1's routed block with one functional change,
-made as the ECO ``eco1`` on release 1.1's final database (section 5). A
-record dropped in the clock of a ``LINK_ERR`` write is counted after the
-clear, and ``ID`` reads 0x54470101 (Cowfish-TGEN interface, sections
-7.1 and 7.3). The RTL in rtl/ stays release 1.1's, and the change is a
-patch under eco/eco1/ that the build applies to a copy.
+Release 1.2 is release 1.1's routed block with three changes at the
+ports, made as the ECO ``eco1`` on release 1.1's final database (section
+5). A record dropped in the clock of a ``LINK_ERR`` write is counted after
+the clear, ``ID`` reads 0x54470101, and ``ACTIVE`` shows a channel while
+its record waits in the channel's FIFO or is read from it (Cowfish-TGEN
+interface, sections 7.1 and 7.3). The RTL in rtl/ stays release 1.1's,
+and the changes are patches under eco/eco1/ that the build applies to a
+copy.
 
-Its database is run P14: release 1.1 rebuilt from an empty folder, equal
-to P12 and P13 in every stage, and the ECO's stages built on it. The
-record run, ``make signoff THREADS=10 SIGNOFF_CORES=10
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 00e6837, redid no
-stage and ended SIGNOFF PASS for both configurations, with every project
-script of both passing (run record P14). Release 1.2's views are
-committed in ``views/``, and release 1.1's in ``views/release_1.1/``.
-
-Release 1.2 has no passing release run yet and is not tagged. Its
-first release run is recorded in runs/release_1.2.rst.
+Release 1.2 is not signed off and not tagged. Run P14 built the ECO
+without the ``ACTIVE`` mend and signed it off with ``--record`` at commit
+00e6837, SIGNOFF PASS for both configurations with every project script
+passing (run record P14). The views in ``views/`` are that ECO's, and
+release 1.1's are in ``views/release_1.1/``. Run P15 rebuilt release 1.1
+and ran the edit of the ECO with the mend (run record P15).
 
 2 Views
 =======
@@ -158,8 +156,14 @@ Listed misses and unreached behaviour are given in Cowfish-TGEN test plan,
 sections 5 and 6:
 
 * ``ACTIVE`` is read two clocks behind the channel state, as the interface
-  now states (Cowfish-TGEN interface, section 7.3). The checks of the
-  test plan pass on the RTL.
+  now states (Cowfish-TGEN interface, section 7.3). In release 1.1 a
+  record that waits for its FIFO read behind other channels of its half
+  is not shown, for up to 15 clocks. Release 1.2 mends it, and its
+  registers run fails on release 1.1's RTL (Cowfish-TGEN test plan,
+  section 3.3).
+* The forwarded clocks' spread with OCV at SS is 64.0 ps against the
+  limit of 60 ps (skew report, run P15, release 1.1's layout), a listed
+  miss (Cowfish-TGEN specification, section 6.3).
 * No run places a late edge within a few clocks of a ``LATE`` read on
   purpose, so the ``LATE`` read check is the weakest of the register
   checks.
@@ -314,11 +318,13 @@ existing base folder (``make eco1``) and are signed off under
 signoff/tgen_eco1.toml (Cowfish-TGEN specification, section 8).
 
 * The changed registers are found by proof. Yosys proves every other
-  signal of the two RTL versions equal, and only
-  ``u_intake.link_err_count[0]`` and ``u_axi_slave.axi_rdata[0]`` change.
+  signal of the two RTL versions equal. ``u_intake.link_err_count[0]``,
+  ``u_axi_slave.axi_rdata[0]`` and the 32 ``u_cfg_bridge.response_data``
+  registers change.
 * Only logic that the final database lacks is added. The cones are cut
   at nets that the base already drives, found by structure and by
-  signature, and each cut is proved equal by z3. The ECO adds 13 gates.
+  signature, and each cut is proved equal by z3. Without the ``ACTIVE``
+  mend the ECO adds 13 gates (run P14), and with it 260 (run P15).
 * Each net that enters the new logic gets a buffer at its driver, so that
   the base's paths through that driver keep their timing (run record P14,
   section 3).

@@ -29,29 +29,32 @@ and only their whole-file checksums, time stamps included, were kept. Release 1.
 P10) is the release before. The RTL is frozen (runs/rtl_freeze.rst) and
 unchanged since release 1.0.
 
-**Release 1.2** changes two things at the ports: a record dropped in
-the clock of a `LINK_ERR` write is counted, and `ID` reads 0x54470101,
-whose low byte is the revision (Cowfish-TGEN interface, sections 7.1 and
-7.3). It is built as the functional ECO `eco1` on release 1.1's final
-database, with no base cell moved or resized (Cowfish-TGEN
-specification, section 8). The patch of the RTL, model and testbench is
-under eco/eco1/, and rtl/ stays release 1.1's. The ECO adds 13 gates
-and 18 isolation buffers and removes 4 dead gates (runs/P14_eco1.rst).
-Its database is run P14, release 1.1 rebuilt from an empty folder
-(equal to P13 in every stage) with the ECO's stages built on it. The
-record run, `make signoff THREADS=10 SIGNOFF_CORES=10
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 00e6837, redid no
-stage and ended SIGNOFF PASS for both configurations, tgen (29 passed, 5
-not applicable) and tgen_eco1 (30 passed, 4 not applicable), with every
-project script of both passing (runs/P14_eco1.rst). Release 1.2's views
-are in views/, release 1.1's in views/release_1.1/. Release 1.2 is
-not tagged. Its first release run ran both sign-offs side by side and
-lost the ECO's to the out-of-memory killer after ten checks had passed
-(runs/release_1.2.rst). `make signoff` now runs them one after the
-other, and signoff/pending holds a row for the missing release run.
+**Release 1.2** changes three things at the ports: a record dropped in
+the clock of a `LINK_ERR` write is counted, `ID` reads 0x54470101, whose
+low byte is the revision, and `ACTIVE` shows a channel while its record
+waits in the channel's FIFO or is read from it (Cowfish-TGEN interface,
+sections 7.1 and 7.3). It is built as the functional ECO `eco1` on
+release 1.1's final database, with no base cell moved or resized
+(Cowfish-TGEN specification, section 8). The patches of the RTL, model
+and testbench are under eco/eco1/, and rtl/ stays release 1.1's.
 
-The table below gives release 1.2's figures where they differ from
-release 1.1's or belong to the ECO alone, from the record run of P14.
+Release 1.2 is not signed off and not tagged. Run P14 built and signed
+off the ECO before the `ACTIVE` mend (eco/eco1/rtl.patch alone): the
+record run of commit 00e6837 ended SIGNOFF PASS for tgen and tgen_eco1
+with every project script passing (runs/P14_eco1.rst), and the views in
+views/ and the table below are that ECO's. With the mend
+(eco/eco1/rtl_active.patch) the changed registers are 34, the 32
+`response_data` registers of the configuration bridge among them, and
+their cut cones hold 260 gates entered by 348 nets. Run P15 rebuilt
+release 1.1 from an empty folder, equal to P14 in every stage, and ran
+the new ECO's edit on it; where that run ended is in runs/P15_eco1.rst.
+The ECO's frozen bounds, exception list and views in the repository are
+still P14's, and signoff/pending holds a row for the missing release
+run.
+
+The table below gives the figures of run P14's ECO, before the `ACTIVE`
+mend, where they differ from release 1.1's or belong to the ECO alone,
+from the record run of P14.
 
 | Figure | Release 1.2 (tgen_eco1) | Release 1.1 (tgen) | Run |
 |---|---|---|---|
