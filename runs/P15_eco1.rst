@@ -111,7 +111,12 @@ reported and left to the extracted check.
 5 Route and later stages
 ========================
 
-ROUTE_SECTION
+The incremental route of the fourth edit's 1,081 touched nets, with every
+other wire held, had reported 0 signal nets without wires, 0 new shapes
+outside its rule-check boxes and 0 antenna violations when the session
+ended, and its stage had not written its database. The ECO's final
+layout, reports, extracted path checks, views and picture were not
+built, and its sign-off did not run.
 
 6 Forwarded clocks with OCV
 ===========================
@@ -140,4 +145,18 @@ listed in signoff/pending.
 7 Open
 ======
 
-OPEN_SECTION
+* The ECO with the ``ACTIVE`` mend has no routed database, no extracted
+  path check and no sign-off. The frozen exception list and bounds in
+  signoff/tgen_eco1.toml and the views in views/ are still run P14's. The
+  fourth edit's 278 dead gates and 2,548 cut fill cells give the new
+  list, and the bounds follow from g = 260, e = 348, f = 2,548 and the
+  route's r, once it is known.
+* The paths out of the changed registers and through the loaded drivers
+  are judged only on the extracted layout now. Six hold paths from
+  ``response_data`` to ``axi_rdata`` read +2.6 ps at FF at global route,
+  so the extracted check must be watched there.
+* The forwarded clocks' spread with OCV misses at SS (section 6), on
+  release 1.1's layout as on the ECO's.
+* A new machine needs the base rebuilt first: 216 minutes one stage after
+  another here (section 2), before the ECO's stages and the two
+  sign-offs.

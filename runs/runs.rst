@@ -72,6 +72,13 @@ has no row below, since nothing of it is routed.
 Run E04 is superseded by run P14, whose edit cuts the cones at the nets
 that the base already drives and gives the new nets their guides.
 
+Run P15 builds release 1.1's base again from an empty folder
+(``/var/cache/tgen-p15``), equal to P14's in every stage, and the edit of
+ECO ``eco1`` with the ``ACTIVE`` mend on it: 260 gates, 341 isolation
+buffers and 49 repair buffers added and 278 dead gates removed. Its
+incremental route had not ended when the session stopped, so it has no
+row below (runs/P15_eco1.rst).
+
 Run P14 builds release 1.1's base from an empty folder
 (``/var/cache/tgen-p14``), equal to P13's in every stage, and release
 1.2's ECO ``eco1`` on it: 13 gates and 18 isolation buffers added, 4
