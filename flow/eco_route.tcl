@@ -127,28 +127,36 @@ foreach name $to_route {
     lassign $region x0 y0 x1 y1
     lappend check_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
-set merged 1
-while {$merged} {
-    set merged 0
-    set result {}
-    foreach box $check_boxes {
-        lassign $box x0 y0 x1 y1
-        set joined 0
-        for {set i 0} {$i < [llength $result]} {incr i} {
-            lassign [lindex $result $i] u0 v0 u1 v1
-            if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
-                lset result $i [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-                set joined 1
-                set merged 1
-                break
+# Boxes that meet are merged into their bounding box until none meet, so
+# that no place is checked twice: each check opens the whole database again
+# (about 15 s on tgen), and in run P15 the 497 unmerged boxes of the rerouted
+# free nets took more than 90 minutes before the route's own check ended.
+proc merge_boxes {check_boxes} {
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $check_boxes {
+            lassign $box x0 y0 x1 y1
+            set joined 0
+            for {set i 0} {$i < [llength $result]} {incr i} {
+                lassign [lindex $result $i] u0 v0 u1 v1
+                if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                    lset result $i [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend result $box
             }
         }
-        if {!$joined} {
-            lappend result $box
-        }
+        set check_boxes $result
     }
-    set check_boxes $result
+    return $check_boxes
 }
+set check_boxes [merge_boxes $check_boxes]
 set handle [open $::env(ECO_ROUTE_BOXES) w]
 puts $handle [join $check_boxes "\n"]
 close $handle
@@ -452,6 +460,7 @@ foreach net $released {
     lappend check_boxes [list [expr {[tcl::mathfunc::min {*}$x_min] - $margin}] [expr {[tcl::mathfunc::min {*}$y_min] - $margin}] \
                               [expr {[tcl::mathfunc::max {*}$x_max] + $margin}] [expr {[tcl::mathfunc::max {*}$y_max] + $margin}]]
 }
+set check_boxes [merge_boxes $check_boxes]
 set handle [open $::env(ECO_ROUTE_BOXES) w]
 puts $handle [join $check_boxes "\n"]
 close $handle
