@@ -929,9 +929,11 @@ exit with status 1, fail lane group 2 at ``ser_data[141]``, and read as the
 report of the original for the other groups and the forwarded clocks. A
 second copy delays the forwarded clock that arrives last by one
 ``BUFx2`` ahead of its pin, about 26 ps at SS. Its nominal spread must
-stay under 60 ps, its spread with OCV must fail on that clock, the other
-groups must read as in the original, and the original's spread with OCV
-must pass. The edited nets are exempt from the check for parasitics.
+stay under 60 ps, its spread with OCV must fail on that clock and read at
+least 15 ps above the original's, whatever the original's verdict, and the
+other groups must read as in the original. The original's spread with OCV
+fails at SS on the delivered layout (section 8.2), so the second copy is
+judged by its failure on the delayed clock and by the 15 ps. The edited nets are exempt from the check for parasitics.
 
 14.5 Limits of the report
 -------------------------

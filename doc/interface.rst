@@ -345,8 +345,8 @@ ahead of the count.
 ---------------
 
 A channel places every edge of its records and trains exactly (no late
-edge) when the limits below hold. They are verified by the testbench for the delivered value of
-``PENDING_EDGES``.
+edge) when the limits below hold. The testbench verifies them for the delivered value of
+``PENDING_EDGES``, except the two rows of a record that starts a train.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +365,12 @@ edge) when the limits below hold. They are verified by the testbench for the del
      - at least 4 clocks (32 ticks), with the low time of the period rows
    * - the same, while other channels of its FIFO half wait for a read
      - one clock more for each, at most 19 clocks (152 ticks)
+   * - a record that starts a train, after the rise of the pulse before it
+     - at least 6 clocks (48 ticks) with ``PENDING_EDGES`` = 2, 9 clocks
+       (72 ticks) with 4 or 6
+   * - the same, while other channels of its FIFO half wait for a read
+     - one clock more for each, at most 21 clocks with ``PENDING_EDGES`` =
+       2 and 24 clocks with 4 or 6
    * - shortest segment (``repeat`` x ``period``) that can follow another
      - 4 clocks (32 ticks)
    * - segments of exactly 4 clocks, configuration accesses to the bank
@@ -375,7 +381,13 @@ edge) when the limits below hold. They are verified by the testbench for the del
 A channel's head register is refilled only after the record in it is
 armed, so a channel arms at most one record every 4 clocks, and a read
 that waits behind the other 15 channels of its FIFO half adds up to 15
-clocks (section 4.4).
+clocks (section 4.4). A record that starts a train fetches its first
+descriptor from the head register, so its first train pulse waits for the
+refill after the record before it is armed, a bank slot and the fetch;
+its own rows above allow for that. With a shorter spacing its first train
+pulses can be placed late (section 5.5) or not be seen at the pins. No
+testbench run exercises the train-start rows at their limits (test plan,
+section 5).
 
 A descriptor bank serves its four channels in turn, one slot per clock, so
 each channel can start a descriptor fetch every fourth clock. A channel
@@ -595,7 +607,7 @@ held until the master takes it.
 read is performed. ``ACTIVE`` is read as it stood two ``clk_core`` clocks
 earlier, because the channel states pass two register stages on their way
 to the port. A read of ``LATE`` sees the late edges in the words of clocks
-up to two before its address handshake. A write to ``LATE`` whose later
+up to the one before its address handshake. A write to ``LATE`` whose later
 handshake is in clock h clears the flags of late edges in the words of
 clocks up to h, and keeps those of later clocks. A record dropped in the
 same clock as a write to ``LINK_ERR`` is counted after the clear, so the

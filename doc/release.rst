@@ -167,6 +167,10 @@ sections 5 and 6:
 * No run places a late edge within a few clocks of a ``LATE`` read on
   purpose, so the ``LATE`` read check is the weakest of the register
   checks.
+* A record that starts a train needs 6 clocks after the rise before it
+  with ``PENDING_EDGES`` = 2 and 9 clocks with 4 or 6, more than the 4 of
+  other records (Cowfish-TGEN interface, section 5.4). No testbench run
+  is aimed at those rows.
 * The configuration bridge's lost-response mark cannot change an output
   with any legal input sequence (Cowfish-TGEN test plan, section 6), so
   no run reaches

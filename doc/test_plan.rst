@@ -172,13 +172,13 @@ have the clocks listed below.
      - Value standing in clock t
    * - ``LATE``
      - bit c is 1 when a late edge of channel c was placed in the word of a
-       clock p <= a - 2 (the clock whose count places it) and no earlier
+       clock p <= a - 1 (the clock whose count places it) and no earlier
        ``LATE`` write whose later handshake is in a clock h >= p cleared it
    * - ``LINK_ERR``
      - drops in the clocks d < t in which the dropped records were
        accepted, after the last clear c < d, saturating at 0xFFFF
    * - ``ACTIVE``
-     - bit c is set from the clock after a record for channel c is
+     - bit c is set from the clock in which a record for channel c is
        accepted until the clock in which its last edge is placed, and all
        32 bits belong to the same clock t-2
 
@@ -223,7 +223,9 @@ clocks later than in a trial with the half idle (17 against 6 clocks for
 channel 30). ``make eco-active-case`` runs this run on a copy without
 eco/eco1/rtl_active.patch, where it must fail with the case's own message
 (bit 30 low in a read handshaken 2 clocks after the acceptance), and on a
-copy with every patch, where it must pass. CI runs it.
+copy with every patch, where it must pass. CI runs it. Reads handshaken
+in clock a or a+1, which the ``ACTIVE`` row above also covers, are not
+judged by this case.
 
 3.4 Test mode
 -------------
@@ -379,19 +381,24 @@ offset. A shift of one clock still fails, so the offset is tight.
 No run places a late edge within a few clocks of a ``LATE`` read on
 purpose, so the ``LATE`` check is the weakest of the three. The model
 also judges a ``LATE`` read by the clocks in which the read may be
-performed, not by the two clocks before its address handshake of section
-3.2, so it would wrongly require a flag placed in the word of the clock
-before the handshake or of the handshake's own clock. No run has reached
-that case.
+performed, not by the clock before its address handshake of section 3.2,
+so it would wrongly require a flag placed in the word of the handshake's
+own clock. No run has reached that case.
+
+No run is aimed at a record that starts a train at the spacing of the
+train-start rows of the interface, section 5.4 (6 clocks after the rise
+before it with ``PENDING_EDGES`` = 2, 9 clocks with 4 or 6), or just below
+it, so the testbench does not verify those rows.
 
 The model's ``ACTIVE`` check takes any value that the bits had in the
 clocks in which the read may be performed, a window of about four clocks,
 so it is looser than the two-clock rule of section 3.2 suggests. The
 contention case of release 1.2 closes that gap for records that wait for
 their FIFO read. Inside the block the mended bit of a record accepted in
-clock a is set from clock a+3, two clocks after the clock a+1 of the
+clock a is set from clock a+3, three clocks after the clock a of the
 rule, because the record passes the intake registers in clocks a+1 and
-a+2. The two-clock offset of the read covers this at the port. The link run
+a+2. The read's register stages make up those three clocks at the port,
+so a lone read handshaken in clock a shows the bit. The link run
 reads ``LINK_ERR`` while a record is dropped in every clock, so its clocks
 are closely exercised.
 
