@@ -923,16 +923,16 @@ new nets, at most g nets of repair buffers, the e entering nets, the nets
 that fed the d removed gates (at most their i input pins) and the r
 routed nets that the incremental route moves beside the new wires.
 
-The cut cones of the two registers hold g = 13 gates entered by e = 18
-nets, ten of them cut at base gates. The edit removes d = 4 dead gates
-with i = 14 input pins and f = 98 fill cells, and the route moved r = 25
-routed nets (run P14). The sign-off configuration of the ECO holds the
-figures to the bounds below.
+The cut cones of the 34 changed registers hold g = 260 gates entered by
+e = 348 nets, 90 of them cut at base gates. The edit removes d = 278 dead
+gates with i = 795 input pins and f = 2,548 fill cells, and the route
+moved r = 496 routed nets (run P15). The sign-off configuration of the
+ECO holds the figures to the bounds below.
 
 ================================  =====================================  =====
 Figure                            Bound                                  Value
 ================================  =====================================  =====
 ``cells_moved``                   0                                      0
-``cells_added``                   2 g + e + 2 f                          240
-``nets_rerouted``                 2 g + 2 e + i + r                      101
+``cells_added``                   2 g + e + 2 f                          5,964
+``nets_rerouted``                 2 g + 2 e + i + r                      2,507
 ================================  =====================================  =====
