@@ -13,6 +13,19 @@ set stage_dir $::env(STAGE_DIR)
 # Markers of ECO_ROUTE_CHECK_DB in the boxes listed in ECO_ROUTE_CHECK_BOXES,
 # written to ECO_ROUTE_CHECK_REPORT. A fresh session reads every net as
 # plain routing.
+#
+# The checker tiles the die in squares of seven global-routing cells, and
+# reports false markers where a shape crosses a tile's edge; sign-off's
+# routing check leaves those out too. In run P15 every one of the 1,368
+# markers of release 1.1's final database and of the 1,414 after the ECO's
+# route lay within 0.05 um of a tile edge, and none of the 49 new ones that
+# three repair rounds kept finding was reported again with the tiles moved
+# by half a tile. The boxes are therefore checked twice, the second time
+# with the global-routing grid moved by half a tile in x and in y. A
+# marker of either tiling counts when it lies at least edge_margin from its
+# own tiling's edges, or within it in both tilings. Tile edges of the two
+# tilings lie at least 1.8 um apart, so a marker at one tiling's edge lies
+# inside a tile of the other, which then judges it.
 if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
     read_db $::env(ECO_ROUTE_CHECK_DB)
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
@@ -20,20 +33,118 @@ if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
     set handle [open $::env(ECO_ROUTE_CHECK_BOXES)]
     set check_boxes [split [read -nonewline $handle] "\n"]
     close $handle
-    set text ""
-    foreach check_box $check_boxes {
-        set box_report $::env(ECO_ROUTE_CHECK_REPORT).box
-        file delete $box_report
-        drt::check_drc -output_file $box_report -box $check_box
-        if {![file exists $box_report]} {
-            error "eco_route: the rule check wrote no report for the box $check_box"
+
+    set block     [ord::get_db_block]
+    set dbu       [$block getDbUnitsPerMicron]
+    set grid      [$block getGCellGrid]
+    set grid_x    [$grid getGridX]
+    set grid_y    [$grid getGridY]
+    set step_x    [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y    [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    foreach lines [list $grid_x $grid_y] step [list $step_x $step_y] {
+        for {set i 1} {$i < [llength $lines]} {incr i} {
+            if {[lindex $lines $i] - [lindex $lines [expr {$i - 1}]] != $step} {
+                error "eco_route: the global-routing grid is not uniform"
+            }
         }
-        set handle [open $box_report]
-        append text [read $handle]
-        close $handle
     }
+    set tile_x      [expr {7 * $step_x}]
+    set tile_y      [expr {7 * $step_y}]
+    set edge_margin [expr {0.2 * $dbu}]
+    set die         [$block getDieArea]
+
+    # One pass of the checker over every box, as {type sources box} lists
+    # with the box in database units
+    proc check_pass {check_boxes report} {
+        set text ""
+        foreach check_box $check_boxes {
+            set box_report $report.box
+            file delete $box_report
+            drt::check_drc -output_file $box_report -box $check_box
+            if {![file exists $box_report]} {
+                error "eco_route: the rule check wrote no report for the box $check_box"
+            }
+            set handle [open $box_report]
+            append text [read $handle]
+            close $handle
+        }
+        set handle [open $report w]
+        puts -nonewline $handle $text
+        close $handle
+        return $text
+    }
+
+    proc parse_markers {text dbu} {
+        set markers {}
+        foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+                {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer ([^\n]*)} $text] {
+            lappend markers [list $type $sources $x0 $y0 $x1 $y1 $layer \
+                                  [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+        }
+        if {[llength $markers] != [regexp -all -line {^\s*violation type:} $text]} {
+            error "eco_route: unparsed marker in a rule check report"
+        }
+        return $markers
+    }
+
+    # Distance of the span v0..v1 from the nearest line origin + k * tile
+    proc edge_distance {v0 v1 origin tile} {
+        set k [expr {int(floor(double($v0 - $origin) / $tile))}]
+        set best ""
+        foreach line [list [expr {$origin + $k * $tile}] [expr {$origin + ($k + 1) * $tile}] \
+                           [expr {$origin + ($k + 2) * $tile}]] {
+            set distance [expr {$v0 <= $line && $line <= $v1 ? 0 : min(abs($v0 - $line), abs($v1 - $line))}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        return $best
+    }
+
+    proc at_edge {marker origin_x origin_y tile_x tile_y margin} {
+        lassign [lrange $marker 7 10] x0 y0 x1 y1
+        return [expr {[edge_distance $x0 $x1 $origin_x $tile_x] < $margin
+                      || [edge_distance $y0 $y1 $origin_y $tile_y] < $margin}]
+    }
+
+    set origin_a_x [lindex $grid_x 0]
+    set origin_a_y [lindex $grid_y 0]
+    set markers_a  [parse_markers [check_pass $check_boxes $::env(ECO_ROUTE_CHECK_REPORT).tiles_a] $dbu]
+
+    # The grid moved by half a tile, starting below the die so that it
+    # covers the whole die
+    set origin_b_x [expr {$origin_a_x - $tile_x / 2}]
+    set origin_b_y [expr {$origin_a_y - $tile_y / 2}]
+    set count_x    [expr {int(ceil(double([$die xMax] - $origin_b_x) / $step_x)) + 1}]
+    set count_y    [expr {int(ceil(double([$die yMax] - $origin_b_y) / $step_y)) + 1}]
+    $grid resetGrid
+    $grid addGridPatternX $origin_b_x $count_x $step_x
+    $grid addGridPatternY $origin_b_y $count_y $step_y
+    set markers_b  [parse_markers [check_pass $check_boxes $::env(ECO_ROUTE_CHECK_REPORT).tiles_b] $dbu]
+
+    set kept {}
+    set left_out 0
+    foreach {markers own_x own_y other_x other_y} [list \
+            $markers_a $origin_a_x $origin_a_y $origin_b_x $origin_b_y \
+            $markers_b $origin_b_x $origin_b_y $origin_a_x $origin_a_y] {
+        foreach marker $markers {
+            if {[at_edge $marker $own_x $own_y $tile_x $tile_y $edge_margin]
+                && ![at_edge $marker $other_x $other_y $tile_x $tile_y $edge_margin]} {
+                incr left_out
+                continue
+            }
+            lassign $marker type sources x0 y0 x1 y1 layer
+            lappend kept "violation type: $type\n\tsrcs: $sources\n\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+        }
+    }
+    set kept [lsort -unique $kept]
+    puts "eco_route: [llength $markers_a] markers with the flow's tiles, [llength $markers_b] with tiles moved\
+          by half a tile, $left_out left out at a tile edge, [llength $kept] kept"
     set handle [open $::env(ECO_ROUTE_CHECK_REPORT) w]
-    puts -nonewline $handle $text
+    if {[llength $kept]} {
+        puts $handle [join $kept "\n"]
+    }
     close $handle
     exit
 }
