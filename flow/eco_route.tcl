@@ -20,12 +20,14 @@ set stage_dir $::env(STAGE_DIR)
 # markers of release 1.1's final database and of the 1,414 after the ECO's
 # route lay within 0.05 um of a tile edge, and none of the 49 new ones that
 # three repair rounds kept finding was reported again with the tiles moved
-# by half a tile. The boxes are therefore checked twice, the second time
-# with the global-routing grid moved by half a tile in x and in y. A
-# marker of either tiling counts when it lies at least edge_margin from its
-# own tiling's edges, or within it in both tilings. Tile edges of the two
-# tilings lie at least 1.8 um apart, so a marker at one tiling's edge lies
-# inside a tile of the other, which then judges it.
+# by half a tile. Two tilings did not settle four of them, which lay near
+# an edge of each. The boxes are therefore checked three times, with the
+# global-routing grid moved along the diagonal by a third of a tile each
+# time. The edges of the three tilings lie 1.33 um apart in x and in y, so
+# a marker smaller than 0.93 um lies within edge_margin of the edges of at
+# most one tiling in x and one in y, and at least one tiling holds it
+# inside a tile. A marker counts when a tiling that holds it inside a tile
+# reports it, or when every tiling has it at an edge.
 if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
     read_db $::env(ECO_ROUTE_CHECK_DB)
     set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
@@ -108,29 +110,34 @@ if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
                       || [edge_distance $y0 $y1 $origin_y $tile_y] < $margin}]
     }
 
-    set origin_a_x [lindex $grid_x 0]
-    set origin_a_y [lindex $grid_y 0]
-    set markers_a  [parse_markers [check_pass $check_boxes $::env(ECO_ROUTE_CHECK_REPORT).tiles_a] $dbu]
-
-    # The grid moved by half a tile, starting below the die so that it
-    # covers the whole die
-    set origin_b_x [expr {$origin_a_x - $tile_x / 2}]
-    set origin_b_y [expr {$origin_a_y - $tile_y / 2}]
-    set count_x    [expr {int(ceil(double([$die xMax] - $origin_b_x) / $step_x)) + 1}]
-    set count_y    [expr {int(ceil(double([$die yMax] - $origin_b_y) / $step_y)) + 1}]
-    $grid resetGrid
-    $grid addGridPatternX $origin_b_x $count_x $step_x
-    $grid addGridPatternY $origin_b_y $count_y $step_y
-    set markers_b  [parse_markers [check_pass $check_boxes $::env(ECO_ROUTE_CHECK_REPORT).tiles_b] $dbu]
+    # Each tiling starts below the die, so that it covers the whole die
+    set origins {}
+    set reports {}
+    foreach third {0 1 2} {
+        set origin_x [expr {[lindex $grid_x 0] - $third * $tile_x / 3}]
+        set origin_y [expr {[lindex $grid_y 0] - $third * $tile_y / 3}]
+        if {$third} {
+            set count_x [expr {int(ceil(double([$die xMax] - $origin_x) / $step_x)) + 1}]
+            set count_y [expr {int(ceil(double([$die yMax] - $origin_y) / $step_y)) + 1}]
+            $grid resetGrid
+            $grid addGridPatternX $origin_x $count_x $step_x
+            $grid addGridPatternY $origin_y $count_y $step_y
+        }
+        lappend origins [list $origin_x $origin_y]
+        lappend reports [parse_markers [check_pass $check_boxes $::env(ECO_ROUTE_CHECK_REPORT).tiles_$third] $dbu]
+    }
 
     set kept {}
     set left_out 0
-    foreach {markers own_x own_y other_x other_y} [list \
-            $markers_a $origin_a_x $origin_a_y $origin_b_x $origin_b_y \
-            $markers_b $origin_b_x $origin_b_y $origin_a_x $origin_a_y] {
+    foreach markers $reports origin $origins {
         foreach marker $markers {
-            if {[at_edge $marker $own_x $own_y $tile_x $tile_y $edge_margin]
-                && ![at_edge $marker $other_x $other_y $tile_x $tile_y $edge_margin]} {
+            set inside_any 0
+            foreach other $origins {
+                if {![at_edge $marker {*}$other $tile_x $tile_y $edge_margin]} {
+                    set inside_any 1
+                }
+            }
+            if {[at_edge $marker {*}$origin $tile_x $tile_y $edge_margin] && $inside_any} {
                 incr left_out
                 continue
             }
@@ -139,8 +146,8 @@ if {[info exists ::env(ECO_ROUTE_CHECK_DB)]} {
         }
     }
     set kept [lsort -unique $kept]
-    puts "eco_route: [llength $markers_a] markers with the flow's tiles, [llength $markers_b] with tiles moved\
-          by half a tile, $left_out left out at a tile edge, [llength $kept] kept"
+    puts "eco_route: [join [lmap markers $reports {llength $markers}] {, }] markers with the three tilings,\
+          $left_out left out at a tile edge, [llength $kept] kept"
     set handle [open $::env(ECO_ROUTE_CHECK_REPORT) w]
     if {[llength $kept]} {
         puts $handle [join $kept "\n"]
