@@ -295,7 +295,10 @@ each pin with no more.
 
 The spread of the four forwarded clocks with OCV is judged by the skew
 report (section 14), with the SDC's 5% derates, as the late arrival of
-one clock against the early arrival of another. The data figures are
+one clock against the early arrival of another. On the final layout of
+the ECO with the ``ACTIVE`` mend (run P15), whose route moved clock wires
+over its new cells, it reads 62.9 ps at SS, also a miss, and 29.3 ps at
+FF, with a nominal mismatch of 17.2 ps. The data figures are
 nominal. OCV on the data window is judged by sign-off timing of
 ``ser_data`` against the forwarded clocks, with 5% derates, 27 ps of setup
 and 8 ps of hold uncertainty. In run P12 that check passes at SS, TT and
@@ -496,7 +499,10 @@ records P12, section 4, and T01, section 8). Runs P13 and P14, two more
 builds of release 1.1 from empty folders, equal P12 at every stage, the
 time stamps of the SPEF and GDS and the netlist's source paths aside
 (run records P13 and P14). The views in ``views/`` are those of run P14's
-ECO, whose ports, pins and outline are frozen. Their ``clk_core`` arcs
+ECO, whose ports, pins and outline are frozen. That ECO lacks the
+``ACTIVE`` mend; the mended ECO of run P15 misses setup on its extracted
+layout and has no committed views, so views/ is not yet release 1.2 as
+the interface states it. Their ``clk_core`` arcs
 are within 0.1 ps of release 1.1's. Their ``clk_cfg`` arcs moved by up to
 6.8 ps at SS and 3.4 ps at FF, because the ``clk_cfg`` port delays count
 from the register nearest the mean clock arrival, which is

@@ -60,7 +60,10 @@ without the ``ACTIVE`` mend and signed it off with ``--record`` at commit
 00e6837, SIGNOFF PASS for both configurations with every project script
 passing (run record P14). The views in ``views/`` are that ECO's, and
 release 1.1's are in ``views/release_1.1/``. Run P15 rebuilt release 1.1
-and ran the edit of the ECO with the mend (run record P15).
+and built the ECO with the mend to its final layout, whose extracted
+path check misses setup into ``response_data`` at SS by up to 30.9 ps
+(run record P15, section 6), so the mended ECO has no sign-off and no
+committed views.
 
 2 Views
 =======
@@ -162,8 +165,9 @@ sections 5 and 6:
   registers run fails on release 1.1's RTL (Cowfish-TGEN test plan,
   section 3.3).
 * The forwarded clocks' spread with OCV at SS is 64.0 ps against the
-  limit of 60 ps (skew report, run P15, release 1.1's layout), a listed
-  miss (Cowfish-TGEN specification, section 6.3).
+  limit of 60 ps on release 1.1's layout and 62.9 ps on the mended ECO's
+  (skew report, run P15), a listed miss (Cowfish-TGEN specification,
+  section 6.3).
 * No run places a late edge within a few clocks of a ``LATE`` read on
   purpose, so the ``LATE`` read check is the weakest of the register
   checks.
@@ -337,7 +341,15 @@ signoff/tgen_eco1.toml (Cowfish-TGEN specification, section 8).
   incremental route with all other wires held.
 * The paths into and out of the changed registers and through every
   loaded driver are timed on the extracted layout and must meet the
-  block's aims.
+  block's aims. With the ``ACTIVE`` mend they do not yet: ten setup
+  paths into ``response_data`` miss the aim at SS, eight of them
+  negative, down to -30.9 ps (run record P15, section 6).
+* The incremental route's rule check runs each box with three tilings of
+  the checker, moved along the diagonal by a third of a tile, and counts
+  a marker only when a tiling that holds it inside a tile reports it,
+  since the checker reports false markers at its tiles' edges (run
+  record P15, section 5). Its boxes are merged wherever they meet. The
+  base's incremental route runs the same script.
 * The ``clk_cfg`` arcs of the timing models move by up to 6.8 ps at SS,
   because the register that their port delays count from changed
   (Cowfish-TGEN integration notes, section 12).

@@ -108,22 +108,96 @@ and +41.1 ps of hold at FF. The base paths out of them read +2.6 ps of
 hold at FF at least, and the path through ``late_flag[24]`` -5.6 ps,
 reported and left to the extracted check.
 
-5 Route and later stages
-========================
+5 Route
+=======
 
-The incremental route of the fourth edit's 1,081 touched nets, with every
-other wire held, had reported 0 signal nets without wires, 0 new shapes
-outside its rule-check boxes and 0 antenna violations when the session
-ended, and its stage had not written its database. The ECO's final
-layout, reports, extracted path checks, views and picture were not
-built, and its sign-off did not run.
+The first incremental route of the fourth edit was stopped: its rule
+check had run 352 of 497 boxes in 89 minutes, because the boxes of the
+rerouted free nets were not merged and one box already spanned the whole
+die. The boxes are now merged, so that no place is checked twice (commit
+d99f072).
 
-6 Forwarded clocks with OCV
+With one box, the check of the routed database found 58 markers that the
+input lacked, and three repair rounds kept finding 49 of them on the same
+nets. Every marker of the input (1,368) and of the routed database
+(1,414) lay within 0.05 um of an edge of the checker's tiles of seven
+global-routing cells, and a full check with the tiles moved by half a
+tile reported none of the 49 (``after1_shift`` trial, 249 s, 33 GB).
+Sign-off's routing check leaves such false markers out too. The stage
+was stopped in its third round. The check now runs three times, with the
+global-routing grid moved along the diagonal by a third of a tile each
+time, and a marker counts when a tiling that holds it inside a tile
+reports it (commits dc8b3b0 and 4778cc8). On a box of 35 x 20 um of the
+first route it kept the real end-of-line marker between ``_087455_`` and
+``eco1_net_76`` and left out 31 edge markers.
+
+The stage then ran to its end at commit 4778cc8 in 73.0 minutes, at
+34.6 GB:
+
+======================================  ==========================
+Session                                 Result
+======================================  ==========================
+route                                   1,081 nets routed, 496 of
+                                        2,595 free nets rerouted,
+                                        0 held wires changed,
+                                        1,804 s
+check of the input, three tilings       1,368, 310 and 351
+                                        markers, 0 kept, 714 s
+check after the route                   1,423, 351 and 379
+                                        markers, 9 kept and new
+                                        (3 places), 684 s
+repair round 1                          6 nets freed, 5 rerouted,
+                                        230 s
+check after round 1                     0 kept, 860 s
+======================================  ==========================
+
+Release 1.1's final database thus holds no marker that the three tilings
+keep, as sign-off's routing check found. The 2,595 free nets are the
+routed nets over new cells, clock nets among them, so the route moved
+clock wires as well (section 7).
+
+6 Final layout and extracted paths
+==================================
+
+Fill and the final files took 86 s, the six final reports and the GDS
+followed, and the views and the picture with the 601 ``eco1_`` cells
+ringed (runs/P15_eco1_cells.png) were written. The extracted path check
+of the changed registers (eco/eco_paths.tcl) failed at both corners,
+which stops ``make eco1``:
+
+* SS: 23 lines miss the aims. Ten setup paths into ``response_data``
+  from ``desc_cfg_request[1]``, ``[4]`` and ``[6]`` read from -30.9 ps
+  (into ``response_data[7]``) to +4.9 ps, eight of them negative, and the
+  same paths through the drivers that the ECO loads.
+* FF: the hold path through ``_129365_/Y``, a base driver that the ECO
+  loads, reads +2.3 ps against the aim of +3 ps.
+* The paths out of the changed registers keep +112.9 ps of setup and
+  +16.1 ps of hold at least; the six ``response_data`` to ``axi_rdata``
+  hold paths that read +2.6 ps at global route read +53.8 ps and more.
+
+The lines and the worst path are in runs/P15_eco1_paths.txt. The worst
+path spends 573 ps in base cells from ``desc_cfg_request[1]`` to the cut
+at ``_129835_/Y`` (a 26.8 fF wire on a ``BUFx2`` gives the ``AND3x1``
+after it a 137.5 ps slew), and 147 ps after the cut in the isolation
+buffer and three new SLVT gates; its capture clock arrives 53.4 ps before
+its launch clock. At global route the edit had read +119.1 ps for the
+worst setup path into ``response_data[7]``, from another start point, so
+it missed this path by at least 150 ps, and +10.5 ps for the worst of
+all, into ``response_data[8]``, which now reads -19.0 ps. Where the
+difference lies, in the global-route parasitics that the edit gives the
+base's routed nets, in the new nets' detailed routes or in the clock
+arrivals, was not measured; run P13 found that estimate missing long
+nets on weak drivers by up to 46.6 ps (run record P13, section 4). The
+three new gates on the path are already SLVT and only the isolation
+buffer is not, so a change of Vt on the routed database cannot recover
+the 36 ps that the aim needs.
+
+7 Forwarded clocks with OCV
 ===========================
 
 The skew report now judges the spread of the forwarded clocks with the
-SDC's derates. On release 1.1's final layout of this run, which the ECO
-does not change near the clock tree, it misses the limit at SS:
+SDC's derates. On release 1.1's final layout of this run it misses the
+limit at SS:
 
 .. code-block:: text
 
@@ -139,24 +213,41 @@ give the rest. The specification's 0.1 U derivation left the middle term
 out (Cowfish-TGEN specification, section 6.3). The self-test delays
 ``fwd_clk[2]`` by one ``BUFx2``: its nominal spread of 43.4 ps would have
 passed the former check, and the spread with OCV reads 90.3 ps and fails.
-The selected report lines are in runs/P15_skew_summary.txt. The miss is
-listed in signoff/pending.
+The selected report lines are in runs/P15_skew_summary.txt.
 
-7 Open
+On the ECO's final layout (``make eco1-skew-report``, commit 4778cc8),
+whose route moved clock wires over new cells, the figures are close:
+
+.. code-block:: text
+
+   FAIL slow forwarded clock spread with OCV: 62.9 ps, fwd_clk[2] late 395.3 ps against fwd_clk[0] early 322.3 ps, pessimism 10.2 ps at u_core_clock_mux.u_select/Y, limit 60 ps
+   PASS slow forwarded clock mismatch before OCV: 17.2 ps, limit 23 ps
+   PASS fast forwarded clock spread with OCV: 29.3 ps, fwd_clk[3] late 240.7 ps against fwd_clk[1] early 205.7 ps, pessimism 5.7 ps at u_core_clock_mux.u_select/Y, limit 60 ps
+
+Every lane group passes at both corners, data within -11.7 to -8.5 ps of
+its clock at SS. The lines are in runs/P15_eco1_skew_summary.txt. The
+miss is listed in signoff/pending.
+
+8 Open
 ======
 
-* The ECO with the ``ACTIVE`` mend has no routed database, no extracted
-  path check and no sign-off. The frozen exception list and bounds in
-  signoff/tgen_eco1.toml and the views in views/ are still run P14's. The
-  fourth edit's 278 dead gates and 2,548 cut fill cells give the new
-  list, and the bounds follow from g = 260, e = 348, f = 2,548 and the
-  route's r, once it is known.
-* The paths out of the changed registers and through the loaded drivers
-  are judged only on the extracted layout now. Six hold paths from
-  ``response_data`` to ``axi_rdata`` read +2.6 ps at FF at global route,
-  so the extracted check must be watched there.
-* The forwarded clocks' spread with OCV misses at SS (section 6), on
-  release 1.1's layout as on the ECO's.
-* A new machine needs the base rebuilt first: 216 minutes one stage after
-  another here (section 2), before the ECO's stages and the two
-  sign-offs.
+* The ECO with the ``ACTIVE`` mend misses setup on eight paths into
+  ``response_data`` at SS on the extracted layout, by up to 30.9 ps, and
+  two more keep less than the aim of +5 ps, so
+  it is not signed off, and views/ still holds run P14's ECO views. The
+  next step is to compare the edit's timing of these paths with the
+  extracted one stage by stage, and to let the edit time the base's
+  routed nets with the base's extracted parasitics and only the new nets
+  by estimate, so that its setup mend on the new cells, or its choice of
+  cut and isolation buffer on a critical net, sees these paths; that
+  means a new edit and route of the ECO.
+* The hold path through ``_129365_/Y`` keeps +2.3 ps at FF, under the
+  aim of +3 ps and over sign-off's 0.
+* The frozen bounds in signoff/tgen_eco1.toml follow from this run's
+  cones, edit and route; no sign-off run has judged them yet.
+* The forwarded clocks' spread with OCV misses at SS on both layouts
+  (section 7).
+* The base's incremental-route stage script changed in its rule check
+  after this run built the base, so a rebuild redoes that stage; its
+  route session is unchanged, and this run's check of it had found no
+  new marker.

@@ -46,11 +46,16 @@ views/ and the table below are that ECO's. With the mend
 (eco/eco1/rtl_active.patch) the changed registers are 34, the 32
 `response_data` registers of the configuration bridge among them, and
 their cut cones hold 260 gates entered by 348 nets. Run P15 rebuilt
-release 1.1 from an empty folder, equal to P14 in every stage, and ran
-the new ECO's edit on it; where that run ended is in runs/P15_eco1.rst.
-The ECO's frozen bounds, exception list and views in the repository are
-still P14's, and signoff/pending holds a row for the missing release
-run.
+release 1.1 from an empty folder, equal to P14 in every stage, and built
+the new ECO on it through its incremental route, final layout and views
+(runs/P15_eco1.rst). Its extracted path check fails: ten setup paths
+from `desc_cfg_request` into `response_data` miss the aim of +5 ps at
+SS, eight of them negative, down to -30.9 ps, where the edit's
+global-route estimate had read them as met, and
+one hold path through a driver that the ECO loads keeps +2.3 ps at FF
+against the aim of +3 ps (runs/P15_eco1_paths.txt). The mended ECO is
+therefore neither signed off nor committed as views; its frozen bounds
+and exception list in signoff/tgen_eco1.toml are P15's.
 
 The table below gives the figures of run P14's ECO, before the `ACTIVE`
 mend, where they differ from release 1.1's or belong to the ECO alone,
@@ -98,7 +103,7 @@ P13, whose databases equal P12's, gave the same figures
 | clk_core insertion, skew | at most 350 ps, 80 ps | flip-flops 275.1 to 327.4 ps, memories 270.6 to 288.5 ps, skew 52.5 ps at SS; 225.6 ps and 45.8 ps at FF (clock report); the block's own aim of 335 ps and 72 ps is met | P12 |
 | Clock slew | at most 60 ps at TT (sign-off) | 46.0 ps at TT, 0 of 19,028 clock pins over | P12 |
 | Lane groups | registers within 10 ps, data bits within 15 ps | data bits within 3.2 ps at SS and 3.8 ps at FF (skew report); registers within 1.7 to 2.2 ps at SS (final report) | P12 |
-| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.5 to 11.7 ps at SS and 1.0 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); data with OCV and uncertainty met in sign-off's slack at SS, TT and FF; forwarded clocks with OCV (skew report): 64.0 ps at SS, a listed miss, and 28.0 ps at FF | P12, P15 (skew report with OCV) |
+| Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.5 to 11.7 ps at SS and 1.0 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); data with OCV and uncertainty met in sign-off's slack at SS, TT and FF; forwarded clocks with OCV (skew report): 64.0 ps at SS, a listed miss, and 28.0 ps at FF; on the mended ECO's layout 62.9 ps at SS, a listed miss, and 29.3 ps at FF, nominal 17.2 ps (runs/P15_eco1_skew_summary.txt) | P12, P15 (skew report with OCV) |
 | SLVT share | at most 28% of instances | 8.0% of 123,072 logic cells (`make check-vt-final`: fillers, decaps, taps and tie cells left out, memories apart) | P12 |
 | Static IR drop | at most 3% per rail | 1.42% (9.95 mV) on VSS and 1.28% on VDD, static, at TT (memories at their stated powers, an estimate) | P12 |
 | Sign-off | SIGNOFF PASS | release run of af565b1: SIGNOFF PASS, 30 passed and 4 not applicable, every project script passed (runs/release_1.1.rst, runs/release_1.1_signoff_summary.txt); record run of P12: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); power 93.3 mW | P13 (release run), P12 |
