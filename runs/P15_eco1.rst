@@ -228,7 +228,21 @@ Every lane group passes at both corners, data within -11.7 to -8.5 ps of
 its clock at SS. The lines are in runs/P15_eco1_skew_summary.txt. The
 miss is listed in signoff/pending.
 
-8 Open
+8 Sign-off of the base
+======================
+
+Release 1.1's configuration was signed off on this run's base with
+``signoff run signoff/tgen.toml --record -j 10`` beside ``make -k
+signoff-scripts``, the base's stages held (``-o``) because the base's
+incremental-route script had changed in its check (section 9), at commit
+74e4754. The sign-off ended SIGNOFF PASS, 29 passed and 5 not applicable,
+in 2,537 s at 11.6 GB; its figures equal runs/signoff.csv's row of tgen,
+which it rewrote unchanged. Every project script passed but the skew
+report, which fails on the spread with OCV of section 7; its self-tests,
+the clock report, scan shift, four-state, SLVT and Liberty comparisons
+and their self-tests passed. The lines are in runs/P15_signoff_summary.txt.
+
+9 Open
 ======
 
 * The ECO with the ``ACTIVE`` mend misses setup on eight paths into

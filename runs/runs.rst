@@ -73,11 +73,13 @@ Run E04 is superseded by run P14, whose edit cuts the cones at the nets
 that the base already drives and gives the new nets their guides.
 
 Run P15 builds release 1.1's base again from an empty folder
-(``/var/cache/tgen-p15``), equal to P14's in every stage, and the edit of
-ECO ``eco1`` with the ``ACTIVE`` mend on it: 260 gates, 341 isolation
-buffers and 49 repair buffers added and 278 dead gates removed. Its
-incremental route had not ended when the session stopped, so it has no
-row below (runs/P15_eco1.rst).
+(``/var/cache/tgen-p15``), equal to P14's in every stage, and ECO
+``eco1`` with the ``ACTIVE`` mend on it: 260 gates, 341 isolation
+buffers and 49 repair buffers added, 278 dead gates removed, and 1,081
+nets routed incrementally with a rule check over three tilings of the
+checker. The ECO's extracted path check misses setup into
+``response_data`` at SS, down to -30.9 ps, so the ECO is not signed off.
+The row below is the record run of the base (runs/P15_eco1.rst).
 
 Run P14 builds release 1.1's base from an empty folder
 (``/var/cache/tgen-p14``), equal to P13's in every stage, and release
@@ -108,4 +110,5 @@ T01   41cd8cc  sign-off      +3.7    0         +3.3   0         0    18,041    T
 P12   cb5c8cd  sign-off      +4.2    0         +3.1   0         0    18,055    P12_closure.rst
 P13   af565b1  sign-off      +4.2    0         +3.1   0         0    18,055    P13_rebuild.rst
 P14   00e6837  sign-off      +4.2    0         +3.1   0         0    18,057    P14_eco1.rst
+P15   74e4754  sign-off      +4.2    0         +3.1   0         0    18,055    P15_eco1.rst
 ====  =======  ============  ======  ========  =====  ========  ===  ========  ==================

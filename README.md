@@ -106,7 +106,7 @@ P13, whose databases equal P12's, gave the same figures
 | Output window | data within 40 ps of its forwarded clock, clocks within 60 ps, transitions under 40 ps | nominal: data leads its clock by 8.5 to 11.7 ps at SS and 1.0 to 4.8 ps at FF, clocks within 18.4 ps, transitions 14.3 ps (skew report); data with OCV and uncertainty met in sign-off's slack at SS, TT and FF; forwarded clocks with OCV (skew report): 64.0 ps at SS, a listed miss, and 28.0 ps at FF; on the mended ECO's layout 62.9 ps at SS, a listed miss, and 29.3 ps at FF, nominal 17.2 ps (runs/P15_eco1_skew_summary.txt) | P12, P15 (skew report with OCV) |
 | SLVT share | at most 28% of instances | 8.0% of 123,072 logic cells (`make check-vt-final`: fillers, decaps, taps and tie cells left out, memories apart) | P12 |
 | Static IR drop | at most 3% per rail | 1.42% (9.95 mV) on VSS and 1.28% on VDD, static, at TT (memories at their stated powers, an estimate) | P12 |
-| Sign-off | SIGNOFF PASS | release run of af565b1: SIGNOFF PASS, 30 passed and 4 not applicable, every project script passed (runs/release_1.1.rst, runs/release_1.1_signoff_summary.txt); record run of P12: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); power 93.3 mW | P13 (release run), P12 |
+| Sign-off | SIGNOFF PASS | release run of af565b1: SIGNOFF PASS, 30 passed and 4 not applicable, every project script passed (runs/release_1.1.rst, runs/release_1.1_signoff_summary.txt); record run of P12: 27 passed, `rebuilt` open on release 1.0's views, `clocks` failed on its two spent pending rows (runs/P12_signoff_summary.txt); record run of P15's base at 74e4754: SIGNOFF PASS, 29 passed and 5 not applicable, every project script passing but the skew report on the listed spread with OCV (runs/P15_signoff_summary.txt); power 93.3 mW | P13 (release run), P12, P15 |
 
 ## Status
 
