@@ -346,7 +346,9 @@ ahead of the count.
 
 A channel places every edge of its records and trains exactly (no late
 edge) when the limits below hold. The testbench verifies them for the delivered value of
-``PENDING_EDGES``, except the two rows of a record that starts a train.
+``PENDING_EDGES``, except the two rows of a record that starts a train and
+the rate behind a train faster than the period rows (section 5.5), which no
+testbench run exercises at their limits (test plan, section 5).
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +387,7 @@ clocks (section 4.4). A record that starts a train fetches its first
 descriptor from the head register, so its first train pulse waits for the
 refill after the record before it is armed, a bank slot and the fetch;
 its own rows above allow for that. With a shorter spacing its first train
-pulses can be placed late (section 5.5) or not be seen at the pins. No
-testbench run exercises the train-start rows at their limits (test plan,
-section 5).
+pulses can be placed late (section 5.5) or not be seen at the pins.
 
 A descriptor bank serves its four channels in turn, one slot per clock, so
 each channel can start a descriptor fetch every fourth clock. A channel
@@ -415,6 +415,18 @@ of section 5.4 allow, provided that:
 * the record's own pulse keeps the record rows of section 5.4 from the
   pulse before it, and the train keeps every limit there but the shortest period
   and the low time.
+
+Behind such a train, a record that starts a train needs at least 8 clocks
+(64 ticks) after the rise of the pulse before it, in place of the
+train-start rows of section 5.4, and one clock more for each other waiting
+channel of its FIFO half (at most 23 clocks). A channel arms a record only
+once the train before it has handed its last pulse to the edge stage, when
+the fall before that pulse is placed; behind a train faster than the period
+rows that is up to one clock later against the train's last rise, and every
+record queued behind it at the record rows keeps that smaller lead. In
+simulation with one to five single records between such a train and the
+record, every edge was exact from 64 ticks, and a few first train pulses
+were late at 56 and 60 ticks.
 
 A rise that is due in the clock in which the fall before it is placed is
 held to the next clock. There it is placed at bit 0 as a late edge and sets

@@ -173,8 +173,9 @@ sections 5 and 6:
   checks.
 * A record that starts a train needs 6 clocks after the rise before it
   with ``PENDING_EDGES`` = 2 and 9 clocks with 4 or 6, more than the 4 of
-  other records (Cowfish-TGEN interface, section 5.4). No testbench run
-  is aimed at those rows.
+  other records (Cowfish-TGEN interface, section 5.4), and 8 clocks
+  behind a train faster than the period rows (section 5.5). No testbench
+  run is aimed at those rows.
 * The configuration bridge's lost-response mark cannot change an output
   with any legal input sequence (Cowfish-TGEN test plan, section 6), so
   no run reaches

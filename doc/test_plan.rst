@@ -388,7 +388,9 @@ own clock. No run has reached that case.
 No run is aimed at a record that starts a train at the spacing of the
 train-start rows of the interface, section 5.4 (6 clocks after the rise
 before it with ``PENDING_EDGES`` = 2, 9 clocks with 4 or 6), or just below
-it, so the testbench does not verify those rows.
+it, so the testbench does not verify those rows, nor the 8 clocks that
+such a record needs behind a train faster than the period rows
+(interface, section 5.5).
 
 The model's ``ACTIVE`` check takes any value that the bits had in the
 clocks in which the read may be performed, a window of about four clocks,
