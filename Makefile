@@ -972,6 +972,26 @@ $(eval $(call openroad_step,eco_fix,eco/eco_fix.tcl,$(ECO1)/route/2_route.odb,$(
 # The nets of the cells that the fix sized, routed as the ECO's own were
 $(eval $(call openroad_step,eco_fix_route,flow/eco_route.tcl,$(ECO1)/fix/3_fix.odb,$(ECO1)/fix/4_route.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ECO1)/fix/route.lock ROUTE_THREADS=$(THREADS)))
 
+# The fix must stop, and write no database, when the aims cannot be met:
+# the ECO's cones with a setup aim of 400 ps, on the routed ECO and the
+# fix's own extraction
+.PHONY: eco-fix-selftest
+ECO_FIX_SELFTEST := $(BUILD)/check/eco_fix
+
+eco-fix-selftest: $(ECO1)/fix/3_fix.odb
+	@rm -rf $(ECO_FIX_SELFTEST) && mkdir -p $(ECO_FIX_SELFTEST)
+	{ cat $(ECO1)/cones/cones.tcl; echo 'set eco_setup_aim 400.0'; } > $(ECO_FIX_SELFTEST)/cones.tcl
+	@status=0; PLATFORM_SETTINGS=$(BUILD)/synth/platform.tcl INPUT_DB=$(ECO1)/route/2_route.odb \
+	  OUTPUT_DB=$(ECO_FIX_SELFTEST)/3_fix.odb STAGE_DIR=$(ECO_FIX_SELFTEST)/ ECO_FIX_SPEF=$(ECO1)/fix/route.spef \
+	  ECO_NAME=eco1 ECO_CONES=$(ECO_FIX_SELFTEST)/cones.tcl \
+	  $(OPENROAD) eco/eco_fix.tcl > $(ECO_FIX_SELFTEST)/fix.log 2>&1 || status=$$?; \
+	grep '^eco_fix: [0-9]* cells swapped' $(ECO_FIX_SELFTEST)/fix.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'eco_fix: the routed ECO still misses' $(ECO_FIX_SELFTEST)/fix.log \
+	   || [ -e $(ECO_FIX_SELFTEST)/3_fix.odb ]; then \
+	  echo "eco-fix-selftest: a setup aim of 400 ps did not stop the fix (exit $$status)"; exit 1; \
+	fi
+	@echo "eco-fix-selftest: a setup aim of 400 ps stops the fix with no database written, as it must"
+
 # Self-tests of the ECO scripts
 .PHONY: eco-registers-selftest eco-edit-selftest
 

@@ -900,7 +900,7 @@ register's data input is moved to the copy. Each net that enters the
 copy is isolated by a buffer placed at its driver, so that the base's own
 paths through that driver see one small input in place of the new gates
 and their wires. Gates of the old cone that are left without a load are
-removed. No cell of the database moves or is resized. The new cells are
+removed. The edit moves and resizes no cell of the database. The new cells are
 placed near their loads with every other cell locked, and fill under a
 new cell is removed. Only the touched nets may be repaired. Setup of the
 changed registers is mended on their own new cells by size and Vt,
@@ -913,6 +913,21 @@ registers and the paths through every driver that the ECO loads must
 meet them. The global-route estimate of the edit is not used for the
 base's own paths, because it read one unchanged hold path at +61.0,
 +108.9 and +2.6 ps in three sessions (run P15).
+
+The edit's estimates also read the base's routed nets and the new nets'
+long wires short: run P15's extracted layout missed setup into
+``response_data`` by up to 30.9 ps and the slew limit at 17 loads of
+isolation buffers, all read as met at global route. A fix stage therefore
+times the routed ECO on its own extraction, as sign-off does, and mends
+what misses there. It swaps the threshold voltage of cells on the failing
+paths, base cells included, since the L, R and SL flavours of an ASAP7
+cell differ only in the implant layer, so a swap moves no cell and no
+wire. Registers and clock-tree cells keep their flavour. A swap that
+speeds a path may not leave a hold path through the cell under the aim,
+and a swap that slows one for hold may not leave a setup path through it
+under the aim. An isolation buffer or new gate whose loads stay over the
+slew limit is sized up and placed again with every other cell locked,
+and its nets are routed as the ECO's own were.
 
 The frozen check's figures are bounded from the cones. A cut cone of g
 gates entered by e nets adds g gates and e isolation buffers, and the
