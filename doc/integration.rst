@@ -500,9 +500,9 @@ builds of release 1.1 from empty folders, equal P12 at every stage, the
 time stamps of the SPEF and GDS and the netlist's source paths aside
 (run records P13 and P14). The views in ``views/`` are those of run P14's
 ECO, whose ports, pins and outline are frozen. That ECO lacks the
-``ACTIVE`` mend; the mended ECO of run P15 misses setup on its extracted
-layout and has no committed views, so views/ is not yet release 1.2 as
-the interface states it. Their ``clk_core`` arcs
+``ACTIVE`` mend. The mended ECO has no final layout that meets its
+aims yet (run records P15 and P16) and no committed views, so views/ is
+not yet release 1.2 as the interface states it. Their ``clk_core`` arcs
 are within 0.1 ps of release 1.1's. Their ``clk_cfg`` arcs moved by up to
 6.8 ps at SS and 3.4 ps at FF, because the ``clk_cfg`` port delays count
 from the register nearest the mean clock arrival, which is

@@ -62,8 +62,10 @@ passing (run record P14). The views in ``views/`` are that ECO's, and
 release 1.1's are in ``views/release_1.1/``. Run P15 rebuilt release 1.1
 and built the ECO with the mend to its final layout, whose extracted
 path check misses setup into ``response_data`` at SS by up to 30.9 ps
-(run record P15, section 6), so the mended ECO has no sign-off and no
-committed views.
+(run record P15, section 6). Run P16's fix stage mends those paths and
+the slews on that layout, but the route of the nets of the six buffers
+that it sizes stops in the router (run record P16), so the mended ECO
+has no final layout, no sign-off and no committed views.
 
 2 Views
 =======
@@ -337,14 +339,22 @@ signoff/tgen_eco1.toml (Cowfish-TGEN specification, section 8).
 * Each net that enters the new logic gets a buffer at its driver, so that
   the base's paths through that driver keep their timing (run record P14,
   section 3).
-* No base cell moves or is resized. Setup of the changed registers is
-  mended on their own new cells, and every touched net is routed by the
-  incremental route with all other wires held.
+* The edit moves and resizes no base cell. Setup of the changed
+  registers is mended on their own new cells, and every touched net is
+  routed by the incremental route with all other wires held.
 * The paths into and out of the changed registers and through every
   loaded driver are timed on the extracted layout and must meet the
-  block's aims. With the ``ACTIVE`` mend they do not yet: ten setup
-  paths into ``response_data`` miss the aim at SS, eight of them
-  negative, down to -30.9 ps (run record P15, section 6).
+  block's aims. With the ``ACTIVE`` mend ten setup paths into
+  ``response_data`` miss the aim at SS after the route, down to
+  -30.9 ps, and 17 loads of isolation buffers exceed the slew limit
+  (run record P15, section 6, and run record P16).
+* A fix stage times the routed ECO on its own extraction and swaps the
+  threshold voltage of cells on failing paths, base cells included,
+  which moves no cell or wire, and sizes new cells whose loads stay over
+  the slew limit. On run P15's route it left every path at its aim
+  (setup +6.2 ps at SS at worst) and no slew over the limit with 28
+  swaps and 6 sizes, and the route of the sized cells' nets then failed
+  (run record P16).
 * The incremental route's rule check runs each box with three tilings of
   the checker, moved along the diagonal by a third of a tile, and counts
   a marker only when a tiling that holds it inside a tile reports it,

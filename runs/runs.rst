@@ -81,6 +81,12 @@ checker. The ECO's extracted path check misses setup into
 ``response_data`` at SS, down to -30.9 ps, so the ECO is not signed off.
 The row below is the record run of the base (runs/P15_eco1.rst).
 
+Run P16 adds the ECO's fix stage on P15's routed ECO: threshold-voltage
+swaps and buffer sizes timed on the extracted layout meet every aim of
+the changed registers' paths and the slew limit, and the route of the
+sized buffers' nets stops in the router (runs/P16_eco1_fix.rst). It has
+no row below, since nothing of it is routed.
+
 Run P14 builds release 1.1's base from an empty folder
 (``/var/cache/tgen-p14``), equal to P13's in every stage, and release
 1.2's ECO ``eco1`` on it: 13 gates and 18 isolation buffers added, 4
