@@ -967,7 +967,7 @@ $(eval $(call openroad_step,eco_route,flow/eco_route.tcl,$(ECO1)/edit/1_edit.odb
 .PHONY: eco1-fix
 eco1-fix: $(ECO1)/fix/4_route.odb
 
-$(eval $(call openroad_step,eco_fix,eco/eco_fix.tcl,$(ECO1)/route/2_route.odb,$(ECO1)/fix/3_fix.odb,flow/corners.tcl flow/extraction.tcl flow/signoff_session.tcl eco/eco_paths.tcl $(ECO1)/cones/cones.tcl constraints/tgen_func.sdc,ECO_NAME=eco1 ECO_CONES=$(ECO1)/cones/cones.tcl))
+$(eval $(call openroad_step,eco_fix,eco/eco_fix.tcl,$(ECO1)/route/2_route.odb,$(ECO1)/fix/3_fix.odb,eco/eco_resize.tcl flow/corners.tcl flow/extraction.tcl flow/signoff_session.tcl eco/eco_paths.tcl $(ECO1)/cones/cones.tcl constraints/tgen_func.sdc,ECO_NAME=eco1 ECO_CONES=$(ECO1)/cones/cones.tcl))
 
 # The nets of the cells that the fix sized, routed as the ECO's own were
 $(eval $(call openroad_step,eco_fix_route,flow/eco_route.tcl,$(ECO1)/fix/3_fix.odb,$(ECO1)/fix/4_route.odb,flow/route_memory.tcl,ROUTE_LOCK=$(ECO1)/fix/route.lock ROUTE_THREADS=$(THREADS)))

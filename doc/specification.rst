@@ -926,8 +926,11 @@ wire. Registers and clock-tree cells keep their flavour. A swap that
 speeds a path may not leave a hold path through the cell under the aim,
 and a swap that slows one for hold may not leave a setup path through it
 under the aim. An isolation buffer or new gate whose loads stay over the
-slew limit is sized up and placed again with every other cell locked,
-and its nets are routed as the ECO's own were.
+slew limit is sized up and placed again with every other cell locked.
+Its nets, and the routed nets whose wires pass over its new outline,
+lose their wires and are routed again within their guides as the ECO's
+own nets were; a net left with its old wire over a resized cell can keep
+pins that the router no longer reaches.
 
 The frozen check's figures are bounded from the cones. A cut cone of g
 gates entered by e nets adds g gates and e isolation buffers, and the

@@ -22,7 +22,8 @@
 #     path through the cell falls under the aim;
 #   * a new cell of the ECO that still drives a load over the slew limit is
 #     sized up, placed again with every other cell locked, and the nets on
-#     it lose their wires for the route stage that follows;
+#     it and the routed nets over its new outline lose their wires for the
+#     route stage that follows;
 #   * no swap may leave a hold path through the swapped cell under the aim
 #     (or under its value before, where that was lower).
 # The stage fails when any path of eco/eco_paths.tcl or any slew still
@@ -33,6 +34,7 @@ source flow/corners.tcl
 source flow/extraction.tcl
 source flow/signoff_session.tcl
 source eco/eco_paths.tcl
+source eco/eco_resize.tcl
 
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
@@ -452,123 +454,17 @@ foreach violator [slew_violators slow] {
     dict set resized $driver [list $master $chosen]
 }
 
-# The sized cells change their outline, so they are placed again with every
-# other cell locked, fill is taken out and put back around them, and the
-# nets on them lose their wires and get guides from an incremental global
-# route, as in the edit, for the ECO's route stage that follows.
-proc net_names_of {inst} {
-    set names {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
-
-set rerouted {}
+# The sized cells are placed again, and their nets and the routed nets
+# over their new outlines lose their wires for the ECO's route stage
+# (eco/eco_resize.tcl).
 if {[dict size $resized]} {
-    set detached {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            $wire detach
-            dict set detached [$net getName] $wire
-        }
+    set result [eco_resize_cells $resized 1]
+    foreach box [dict get $result boxes] driver [dict keys $resized] {
+        note "eco_fix: sized $driver from [lindex [dict get $resized $driver] 0] to [lindex [dict get $resized $driver] 1] for slew,\
+              at [microns [lindex $box 0]] [microns [lindex $box 1]], load slew [format %.1f [load_slew $driver]] ps at SS with the old wire"
     }
-    set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
-                       -clock  $clock_bottom_layer-$signal_top_layer
-    set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.25
-    global_route -start_incremental
-
-    set fill {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            lappend fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-            odb::dbInst_destroy $inst
-        }
-    }
-    set locked {}
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getLocation]
-        if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    dict for {driver masters} $resized {
-        lassign $masters master chosen
-        swap $driver $chosen
-        foreach name [net_names_of [$block findInst $driver]] {
-            dict set rerouted $name 1
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set moved_others 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $resized [$inst getName]] && [dict get $before [$inst getName]] ne [$inst getLocation]} {
-            incr moved_others
-        }
-    }
-    if {$moved_others} {
-        error "eco_fix: $moved_others cells besides the sized ones moved"
-    }
-    set boxes {}
-    dict for {driver masters} $resized {
-        set box [[$block findInst $driver] getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        note "eco_fix: sized $driver from [lindex $masters 0] to [lindex $masters 1] for slew,\
-              at [microns [$box xMin]] [microns [$box yMin]], load slew [format %.1f [load_slew $driver]] ps at SS with the old wire"
-    }
-    set fill_removed 0
-    foreach cell $fill {
-        lassign $cell name master location orient
-        set library_cell [$db findMaster $master]
-        lassign $location x y
-        set x_max [expr {$x + [$library_cell getWidth]}]
-        set y_max [expr {$y + [$library_cell getHeight]}]
-        set covered 0
-        foreach box $boxes {
-            lassign $box left bottom right top
-            if {$x < $right && $x_max > $left && $y < $top && $y_max > $bottom} {
-                set covered 1
-            }
-        }
-        if {$covered} {
-            incr fill_removed
-            puts $log "fill $name"
-            continue
-        }
-        set inst [odb::dbInst_create $block $library_cell $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_route -end_incremental
-    dict for {name wire} $detached {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $wire attach $net
-    }
-    foreach name [dict keys $rerouted] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {![llength [$net getGuides]]} {
-            error "eco_fix: net $name of a sized cell has no route guides"
-        }
-    }
-    note "eco_fix: [dict size $resized] cells sized, $fill_removed fill cells under them removed,\
-          wires of [dict size $rerouted] nets destroyed for the route"
+    note "eco_fix: [dict size $resized] cells sized, [dict get $result fill_removed] fill cells under them removed,\
+          wires of [llength [dict get $result rerouted]] nets of them and of [llength [dict get $result crossing]] nets over them destroyed for the route"
 }
 
 # ===========================================================================
