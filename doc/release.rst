@@ -64,8 +64,11 @@ and built the ECO with the mend to its final layout, whose extracted
 path check misses setup into ``response_data`` at SS by up to 30.9 ps
 (run record P15, section 6). Run P16's fix stage mends those paths and
 the slews on that layout, but the route of the nets of the six buffers
-that it sizes stops in the router (run record P16), so the mended ECO
-has no final layout, no sign-off and no committed views.
+that it sizes stops in the router (run record P16). The fix stage now
+also strips the wires of the routed nets over the sized cells; that
+change has been tried on the base's routed database only, where the
+route ended clean with and without it (run record P17), so the mended ECO has no final layout, no sign-off and no
+committed views.
 
 2 Views
 =======
@@ -354,7 +357,9 @@ signoff/tgen_eco1.toml (Cowfish-TGEN specification, section 8).
   the slew limit. On run P15's route it left every path at its aim
   (setup +6.2 ps at SS at worst) and no slew over the limit with 28
   swaps and 6 sizes, and the route of the sized cells' nets then failed
-  (run record P16).
+  (run record P16) on routed nets over them that kept their old wires.
+  Those nets now lose their wires with the sized cells' own nets (run
+  record P17).
 * The incremental route's rule check runs each box with three tilings of
   the checker, moved along the diagonal by a third of a tile, and counts
   a marker only when a tiling that holds it inside a tile reports it,

@@ -929,8 +929,8 @@ under the aim. An isolation buffer or new gate whose loads stay over the
 slew limit is sized up and placed again with every other cell locked.
 Its nets, and the routed nets whose wires pass over its new outline,
 lose their wires and are routed again within their guides as the ECO's
-own nets were; a net left with its old wire over a resized cell can keep
-pins that the router no longer reaches.
+own nets were, since in run P16 the router stopped on pins of such nets
+left with their old wires (a trial on the base did not reproduce it).
 
 The frozen check's figures are bounded from the cones. A cut cone of g
 gates entered by e nets adds g gates and e isolation buffers, and the

@@ -12,7 +12,7 @@
 # wires and get guides from an incremental global route, as in the edit.
 # With FREE_OVER 1, the routed nets over the new outlines lose their wires
 # too (below); the fix stage always passes 1, and 0 serves only the trial
-# of run record P17, which shows what the route stage does without it.
+# of run record P17, which routes the same sizes without it.
 # Returns a dict: rerouted (nets of the sized cells), crossing (nets over
 # them), fill_removed (a count) and boxes (the new outlines).
 

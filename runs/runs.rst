@@ -69,6 +69,12 @@ P13's folder: the changed registers, their cones and the placement of the
 new cells in release 1.1's final database (runs/E04_eco1_edit.rst). It
 has no row below, since nothing of it is routed.
 
+Run P17 builds release 1.1's base again on a new machine, equal to P15
+through the detailed route, and tries the fix stage's sizes with the
+nets over the sized cells stripped and not, on the base's routed
+database; both routes end clean (runs/P17_trial.rst). It has no row
+below, since it built no final layout.
+
 Run E04 is superseded by run P14, whose edit cuts the cones at the nets
 that the base already drives and gives the new nets their guides.
 

@@ -59,10 +59,21 @@ times the routed ECO on its own extraction: 28 threshold-voltage swaps,
 base cells included, and 6 buffer sizes left every path at its aim,
 setup +6.2 ps at SS at worst, and no slew over the limit, but the route
 of the sized buffers' nets stopped in the router's connectivity check
-(runs/P16_eco1_fix.rst). The mended ECO is therefore neither built to a
-final layout nor signed off nor committed as views, and `make eco1`
-fails at that route; its frozen bounds and exception list in
-signoff/tgen_eco1.toml are P15's.
+(runs/P16_eco1_fix.rst) on routed nets over the sized buffers that it
+had left free with their old wires. The fix stage now strips the wires
+of those nets as well, so that they are routed again within their
+guides (Cowfish-TGEN specification, section 8.3). That change has not
+yet run on the ECO: run P17 started from an empty folder on a new
+machine, and its base build reached the base's detailed route, where a
+trial sized six buffers at P16's places and routed them with the ECO's
+route stage, with and without the stripped nets; both routes ended
+clean, so P16's failure was not reproduced and its cause is not
+confirmed (runs/P17_trial.rst).
+The mended ECO is therefore neither built to a final layout nor signed
+off nor committed as views; the last finished and signed-off layout is
+run P14's ECO without the mend, at commit 00e6837, whose views views/
+keeps. Its frozen bounds and exception list in signoff/tgen_eco1.toml
+are P15's, with no bound yet on the cells that the fix stage resizes.
 
 The table below gives the figures of run P14's ECO, before the `ACTIVE`
 mend, where they differ from release 1.1's or belong to the ECO alone,
@@ -286,8 +297,10 @@ drives, and the edited database with the new cells placed, the touched
 nets repaired and their guides made), `eco1-route` (the flow's
 incremental route of the touched nets) and `eco1-fix` (threshold-voltage
 swaps and sizes timed on the routed ECO's extraction, and the route of
-the sized cells' nets; `eco-fix-selftest` shows that an aim it cannot
-meet stops it). `make eco1` builds every stage
+the sized cells' nets and of the routed nets over them;
+`eco-fix-selftest` shows that an aim it cannot meet stops it). `make
+eco-resize-trial`, outside the build and CI, runs the fix stage's sizes
+and route on the base's routed database as in run record P17. `make eco1` builds every stage
 after them: fill and the final files, the reports of both modes at SS,
 TT and FF, the timing of the changed registers' paths on the extracted
 layout, the GDS, the views and a picture with the new cells ringed
